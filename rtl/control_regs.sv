@@ -1,0 +1,291 @@
+// Control and status registers of the resolver behind the register port.
+module control_regs
+  import eir_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // REGISTER OPERATION
+  input  logic op_valid,
+  input  logic op_write,
+  input  logic [15:2] op_addr,
+  input  logic [31:0] op_wdata,
+  output logic op_done,
+  output logic [31:0] op_rdata,
+
+  // ENGINE
+  output logic engine_start,
+  output logic [2:0] engine_op,
+  output logic [2:0] engine_pipe,
+  output logic [33:0] engine_key,
+  output logic [29:0] engine_data,
+  input  logic engine_busy,
+  input  logic [3:0] engine_code,
+  input  logic [4:0] engine_moves,
+  input  logic engine_stashed,
+  input  logic [29:0] engine_result,
+
+  // BIST
+  output logic bist_start,
+  input  logic bist_running,
+  input  logic bist_done,
+  input  logic [31:0] bist_fail,
+
+  // COUNTED EVENTS
+  input  logic [7:0] lookup_pulse,
+  input  logic [7:0] hit_pulse,
+  input  logic [7:0] drop_pulse,
+
+  // MAINTENANCE SOURCE
+  output logic src_valid,
+  input  logic src_ready,
+  output mnt_cmd_t src_cmd,
+  input  logic rsp_valid,
+  input  logic [28:0] rsp_profile          // {valid, profile} of a profile read beat
+);
+
+  // ADDRESS DECODE
+  localparam logic [13:0] WORD_ID = 14'h0000;
+  localparam logic [13:0] WORD_LOOKUP_EN = 14'h0001;
+  localparam logic [13:0] WORD_ERROR = 14'h0002;
+  localparam logic [13:0] WORD_ENG_KEY_LO = 14'h0004;
+  localparam logic [13:0] WORD_ENG_KEY_HI = 14'h0005;
+  localparam logic [13:0] WORD_ENG_DATA = 14'h0006;
+  localparam logic [13:0] WORD_ENG_CMD = 14'h0007;
+  localparam logic [13:0] WORD_ENG_STATUS = 14'h0008;
+  localparam logic [13:0] WORD_ENG_RESULT = 14'h0009;
+  localparam logic [13:0] WORD_BIST_CTRL = 14'h000C;
+  localparam logic [13:0] WORD_BIST_STATUS = 14'h000D;
+  localparam logic [13:0] WORD_BIST_FAIL = 14'h000E;
+  localparam logic [31:0] ID_VALUE = 32'hCA7E_0001;
+
+  logic [13:0] word;
+  logic [7:0] enable_value;
+  logic counter_space;
+  logic profile_space;
+  logic [2:0] pipe;
+
+  assign word = op_addr[15:2];
+  assign enable_value = op_wdata[7:0];
+  assign counter_space = op_addr[15:7] == 9'h002;          // 0x0100 to 0x017F
+  assign profile_space = op_addr[15:11] == 5'h02;          // 0x1000 to 0x17FF
+  assign pipe = counter_space ? op_addr[6:4] : op_addr[10:8];
+
+  // COUNTERS
+  logic [7:0][31:0] lookup_count;
+  logic [7:0][31:0] hit_count;
+  logic [7:0][31:0] drop_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_count <= '0;
+      hit_count <= '0;
+      drop_count <= '0;
+    end else begin
+      for (int k = 0; k < PIPES; k++) begin
+        lookup_count[k] <= lookup_count[k] + 32'(lookup_pulse[k]);
+        hit_count[k] <= hit_count[k] + 32'(hit_pulse[k]);
+        drop_count[k] <= drop_count[k] + 32'(drop_pulse[k]);
+      end
+    end
+  end
+
+  // REGISTERS
+  logic [7:0] lookup_enable;
+  logic [2:0] error;
+  logic [31:0] key_low;
+  logic [1:0] key_high;
+  logic [29:0] entry_data;
+
+  assign engine_key = {key_high, key_low};
+  assign engine_data = entry_data;
+
+  // READ MULTIPLEXER
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (counter_space) begin
+      case (op_addr[3:2])
+        2'd0: read_value = lookup_count[pipe];
+        2'd1: read_value = hit_count[pipe];
+        2'd2: read_value = drop_count[pipe];
+        default: read_value = '0;
+      endcase
+    end else begin
+      case (word)
+        WORD_ID: read_value = ID_VALUE;
+        WORD_LOOKUP_EN: read_value = {24'd0, lookup_enable};
+        WORD_ERROR: read_value = {29'd0, error};
+        WORD_ENG_KEY_LO: read_value = key_low;
+        WORD_ENG_KEY_HI: read_value = {30'd0, key_high};
+        WORD_ENG_DATA: read_value = {2'd0, entry_data};
+        WORD_ENG_STATUS: read_value = {18'd0, engine_stashed, engine_moves, engine_code, 3'd0, engine_busy};
+        WORD_ENG_RESULT: read_value = {2'd0, engine_result};
+        WORD_BIST_STATUS: read_value = {29'd0, bist_done && bist_fail == '0, bist_done, bist_running};
+        WORD_BIST_FAIL: read_value = bist_fail;
+        default: read_value = '0;
+      endcase
+    end
+  end
+
+  // OPERATION SEQUENCE
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_ENABLE,
+    STATE_PROFILE,
+    STATE_PROFILE_WAIT
+  } state_t;
+
+  state_t state;
+  logic [7:0] enable_pending;
+  logic [2:0] enable_pipe;
+  logic engine_op_known;
+  logic bist_start_allowed;
+  logic accepted;
+
+  always_comb begin
+    enable_pipe = 3'd0;
+    for (int k = PIPES - 1; k >= 0; k--) begin
+      if (enable_pending[k]) begin
+        enable_pipe = 3'(k);
+      end
+    end
+  end
+
+  assign engine_op_known = op_wdata[2:0] >= 3'd1 && op_wdata[2:0] <= 3'd5;
+  assign bist_start_allowed = !bist_running && !engine_busy && lookup_enable == 8'd0;
+  assign accepted = src_valid && src_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      op_done <= 1'b0;
+      engine_start <= 1'b0;
+      bist_start <= 1'b0;
+      lookup_enable <= '0;
+      error <= '0;
+      key_low <= '0;
+      key_high <= '0;
+      entry_data <= '0;
+    end else begin
+      op_done <= 1'b0;
+      engine_start <= 1'b0;
+      bist_start <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (op_valid && profile_space) begin
+            state <= STATE_PROFILE;
+          end else if (op_valid && op_write && word == WORD_LOOKUP_EN && !bist_running) begin
+            state <= STATE_ENABLE;
+          end else if (op_valid) begin
+            op_done <= 1'b1;
+          end
+
+          if (op_valid && op_write && !profile_space) begin
+            case (word)
+              WORD_LOOKUP_EN: begin
+                if (bist_running) begin
+                  error[0] <= 1'b1;
+                end
+              end
+              WORD_ERROR: error <= error & ~op_wdata[2:0];
+              WORD_ENG_KEY_LO: key_low <= op_wdata;
+              WORD_ENG_KEY_HI: key_high <= op_wdata[1:0];
+              WORD_ENG_DATA: entry_data <= op_wdata[29:0];
+              WORD_ENG_CMD: begin
+                if (engine_busy || bist_running) begin
+                  error[1] <= 1'b1;
+                end else if (engine_op_known) begin
+                  engine_start <= 1'b1;
+                end
+              end
+              WORD_BIST_CTRL: begin
+                if (op_wdata[0] && bist_start_allowed) begin
+                  bist_start <= 1'b1;
+                end else if (op_wdata[0]) begin
+                  error[2] <= 1'b1;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        // One OP_ENABLE_WRITE per pipe whose bit changes, lowest pipe first.
+        STATE_ENABLE: begin
+          if (enable_pending == 8'd0) begin
+            op_done <= 1'b1;
+            state <= STATE_IDLE;
+          end else if (accepted) begin
+            lookup_enable[enable_pipe] <= enable_value[enable_pipe];
+          end
+        end
+
+        STATE_PROFILE: begin
+          if (accepted && op_write) begin
+            op_done <= 1'b1;
+            state <= STATE_IDLE;
+          end else if (accepted) begin
+            state <= STATE_PROFILE_WAIT;
+          end
+        end
+
+        STATE_PROFILE_WAIT: begin
+          if (rsp_valid) begin
+            op_done <= 1'b1;
+            state <= STATE_IDLE;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // OPERATION DATA
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && op_valid) begin
+      enable_pending <= enable_value ^ lookup_enable;
+    end else if (state == STATE_ENABLE && accepted) begin
+      enable_pending[enable_pipe] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && op_valid && word == WORD_ENG_CMD) begin
+      engine_op <= op_wdata[2:0];
+      engine_pipe <= op_wdata[10:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE && op_valid) begin
+      op_rdata <= op_write ? 32'd0 : read_value;
+    end else if (state == STATE_PROFILE_WAIT && rsp_valid) begin
+      op_rdata <= {rsp_profile[28], 3'd0, rsp_profile[27:0]};
+    end
+  end
+
+  // MAINTENANCE COMMAND
+  always_comb begin
+    src_cmd = '0;
+    src_valid = 1'b0;
+    if (state == STATE_ENABLE) begin
+      src_valid = enable_pending != 8'd0;
+      src_cmd.partition = enable_pipe;
+      src_cmd.op = OP_ENABLE_WRITE;
+      src_cmd.data[0] = enable_value[enable_pipe];
+    end else if (state == STATE_PROFILE) begin
+      src_valid = 1'b1;
+      src_cmd.partition = op_addr[10:8];
+      src_cmd.op = op_write ? OP_PROFILE_WRITE : OP_PROFILE_READ;
+      src_cmd.bucket = {2'd0, op_addr[7:2]};
+      src_cmd.data[27:0] = op_wdata[27:0];
+    end
+  end
+
+endmodule

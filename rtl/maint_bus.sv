@@ -1,0 +1,327 @@
+// Maintenance command issuer and the bus pipeline between the centre of the band and the eight partitions.
+module maint_bus
+  import eir_pkg::*;
+(
+  input  logic [3:0] pair_clk,             // the issuer and both root registers on pair 1's clock
+  input  logic [3:0] pair_rst_n,
+
+  // SOURCES
+  input  logic [2:0] src_valid,            // 0 engine, 1 control registers, 2 BIST
+  output logic [2:0] src_ready,
+  input  mnt_cmd_t [2:0] src_cmd,
+  output logic [7:0] engine_credit,
+  output logic [7:0] bist_credit,
+
+  // READ RETURN AND EVENTS
+  output logic rsp_valid,
+  output logic [2:0] rsp_tag,
+  output logic [127:0] rsp_data,
+  output logic [7:0] hit_pulse,
+  output logic [7:0] drop_pulse,
+
+  // PARTITION COMMANDS
+  output logic [7:0] mnt_cmd_valid,
+  output logic [7:0][3:0] mnt_cmd_op,
+  output logic [7:0][3:0] mnt_cmd_way,
+  output logic [7:0][7:0] mnt_cmd_bucket,
+  output logic [7:0][127:0] mnt_cmd_data,
+  output logic [7:0] mnt_cmd_stash_write,
+  output logic [7:0][2:0] mnt_cmd_stash_index,
+  output logic [7:0][63:0] mnt_cmd_stash_data,
+
+  // PARTITION RESPONSES
+  input  logic [7:0] mnt_rsp_valid,
+  input  logic [7:0][2:0] mnt_rsp_tag,
+  input  logic [7:0][127:0] mnt_rsp_data,
+  input  logic [7:0] mnt_rsp_credit,
+  input  logic [7:0] mnt_rsp_hit,
+  input  logic [7:0] mnt_rsp_drop
+);
+
+  localparam logic [1:0] SOURCE_ENGINE = 2'd0;
+  localparam logic [1:0] SOURCE_BIST = 2'd2;
+
+  logic [7:0] has_credit;
+  logic [7:0] credit_return;               // root response register
+  logic read_busy;
+
+  // ELIGIBLE SOURCES
+  // A command waits until every partition it addresses has a credit, and a read waits for the one in flight.
+  logic [2:0][7:0] target;
+  logic [2:0] eligible;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      target[s] = src_cmd[s].broadcast ? 8'hFF : 8'd1 << src_cmd[s].partition;
+      eligible[s] = src_valid[s] && (target[s] & ~has_credit) == 8'd0 && !(read_busy && op_is_read(src_cmd[s].op));
+    end
+  end
+
+  // ROUND ROBIN
+  logic [1:0] last_grant;
+  logic grant_valid;
+  logic [1:0] grant_source;
+  mnt_cmd_t issue_cmd;
+  logic [7:0] issue_target;
+  logic issue_read;
+
+  always_comb begin
+    grant_valid = |eligible;
+    case (last_grant)
+      2'd0: grant_source = eligible[1] ? 2'd1 : eligible[2] ? 2'd2 : 2'd0;
+      2'd1: grant_source = eligible[2] ? 2'd2 : eligible[0] ? 2'd0 : 2'd1;
+      default: grant_source = eligible[0] ? 2'd0 : eligible[1] ? 2'd1 : 2'd2;
+    endcase
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      src_ready[s] = grant_valid && grant_source == 2'(s);
+    end
+  end
+
+  always_comb begin
+    case (grant_source)
+      2'd0: begin
+        issue_cmd = src_cmd[0];
+        issue_target = target[0];
+      end
+      2'd1: begin
+        issue_cmd = src_cmd[1];
+        issue_target = target[1];
+      end
+      default: begin
+        issue_cmd = src_cmd[2];
+        issue_target = target[2];
+      end
+    endcase
+    issue_read = op_is_read(issue_cmd.op);
+  end
+
+  // CREDITS AND SOURCE FIFOS
+  for (genvar k = 0; k < PIPES; k++) begin : gen_credit
+    logic [2:0] count;
+    logic [1:0] head;
+    logic [1:0] tail;
+    logic [3:0][1:0] source;
+    logic take;
+    logic to_engine;
+    logic to_bist;
+
+    assign take = grant_valid && issue_target[k];
+    assign has_credit[k] = count != 3'd0;
+
+    always_ff @(posedge pair_clk[1]) begin
+      if (!pair_rst_n[1]) begin
+        count <= 3'(QUEUE_DEPTH);
+        head <= 2'd0;
+        tail <= 2'd0;
+        to_engine <= 1'b0;
+        to_bist <= 1'b0;
+      end else begin
+        count <= count - 3'(take) + 3'(credit_return[k]);
+        if (take) begin
+          tail <= tail + 2'd1;
+        end
+        if (credit_return[k]) begin
+          head <= head + 2'd1;
+        end
+        to_engine <= credit_return[k] && source[head] == SOURCE_ENGINE;
+        to_bist <= credit_return[k] && source[head] == SOURCE_BIST;
+      end
+    end
+
+    always_ff @(posedge pair_clk[1]) begin
+      if (take) begin
+        source[tail] <= grant_source;
+      end
+    end
+
+    assign engine_credit[k] = to_engine;
+    assign bist_credit[k] = to_bist;
+
+    always_ff @(posedge pair_clk[1]) begin
+      if (pair_rst_n[1]) begin
+        assert (count <= 3'(QUEUE_DEPTH));
+      end
+    end
+  end
+
+  // ISSUER STATE
+  always_ff @(posedge pair_clk[1]) begin
+    if (!pair_rst_n[1]) begin
+      last_grant <= 2'd2;
+      read_busy <= 1'b0;
+    end else begin
+      if (grant_valid) begin
+        last_grant <= grant_source;
+      end
+
+      if (grant_valid && issue_read) begin
+        read_busy <= 1'b1;
+      end else if (rsp_valid && rsp_tag[2]) begin
+        read_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ROOT COMMAND REGISTER
+  logic root_valid;
+  mnt_cmd_t root_cmd;
+
+  always_ff @(posedge pair_clk[1]) begin
+    if (!pair_rst_n[1]) begin
+      root_valid <= 1'b0;
+    end else begin
+      root_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge pair_clk[1]) begin
+    if (grant_valid) begin
+      root_cmd <= issue_cmd;
+    end
+  end
+
+  // WEST AND EAST STAGES
+  // Partitions 2 to 5 take the root register, the outer pairs one stage later.
+  logic root_to_west;
+  logic root_to_east;
+  logic west_valid;
+  logic east_valid;
+  mnt_cmd_t west_cmd;
+  mnt_cmd_t east_cmd;
+
+  assign root_to_west = root_valid && (root_cmd.broadcast || root_cmd.partition[2:1] == 2'd0);
+  assign root_to_east = root_valid && (root_cmd.broadcast || root_cmd.partition[2:1] == 2'd3);
+
+  always_ff @(posedge pair_clk[0]) begin
+    if (!pair_rst_n[0]) begin
+      west_valid <= 1'b0;
+    end else begin
+      west_valid <= root_to_west;
+    end
+  end
+
+  always_ff @(posedge pair_clk[0]) begin
+    if (root_to_west) begin
+      west_cmd <= root_cmd;
+    end
+  end
+
+  always_ff @(posedge pair_clk[3]) begin
+    if (!pair_rst_n[3]) begin
+      east_valid <= 1'b0;
+    end else begin
+      east_valid <= root_to_east;
+    end
+  end
+
+  always_ff @(posedge pair_clk[3]) begin
+    if (root_to_east) begin
+      east_cmd <= root_cmd;
+    end
+  end
+
+  // PARTITION DECODE
+  for (genvar k = 0; k < PIPES; k++) begin : gen_partition
+    logic stage_valid;
+    mnt_cmd_t stage_cmd;
+
+    if (k < 2) begin : gen_west
+      assign stage_valid = west_valid;
+      assign stage_cmd = west_cmd;
+    end else if (k >= 6) begin : gen_east
+      assign stage_valid = east_valid;
+      assign stage_cmd = east_cmd;
+    end else begin : gen_root
+      assign stage_valid = root_valid;
+      assign stage_cmd = root_cmd;
+    end
+
+    assign mnt_cmd_valid[k] = stage_valid && (stage_cmd.broadcast || stage_cmd.partition == 3'(k));
+    assign mnt_cmd_op[k] = stage_cmd.op;
+    assign mnt_cmd_way[k] = stage_cmd.way;
+    assign mnt_cmd_bucket[k] = stage_cmd.bucket;
+    assign mnt_cmd_data[k] = stage_cmd.data;
+    assign mnt_cmd_stash_write[k] = stage_cmd.stash_write;
+    assign mnt_cmd_stash_index[k] = stage_cmd.stash_index;
+    assign mnt_cmd_stash_data[k] = stage_cmd.stash_data;
+  end
+
+  // UPSTREAM PAIR STAGES
+  logic [3:0] pair_valid;
+  logic [3:0][2:0] pair_tag;
+  logic [3:0][127:0] pair_data;
+  logic [3:0][1:0] pair_credit;
+  logic [3:0][1:0] pair_hit;
+  logic [3:0][1:0] pair_drop;
+
+  for (genvar j = 0; j < 4; j++) begin : gen_pair
+    logic valid;
+    logic [2:0] tag;
+    logic [127:0] data;
+    logic [1:0] credit;
+    logic [1:0] hit;
+    logic [1:0] drop;
+
+    always_ff @(posedge pair_clk[j]) begin
+      if (!pair_rst_n[j]) begin
+        valid <= 1'b0;
+        credit <= 2'b00;
+        hit <= 2'b00;
+        drop <= 2'b00;
+      end else begin
+        valid <= mnt_rsp_valid[2*j] || mnt_rsp_valid[2*j+1];
+        credit <= mnt_rsp_credit[2*j+1:2*j];
+        hit <= mnt_rsp_hit[2*j+1:2*j];
+        drop <= mnt_rsp_drop[2*j+1:2*j];
+      end
+    end
+
+    // A partition drives zero tag and data between beats, so the beats need no gating.
+    always_ff @(posedge pair_clk[j]) begin
+      tag <= mnt_rsp_tag[2*j] | mnt_rsp_tag[2*j+1];
+      data <= mnt_rsp_data[2*j] | mnt_rsp_data[2*j+1];
+    end
+
+    assign pair_valid[j] = valid;
+    assign pair_tag[j] = tag;
+    assign pair_data[j] = data;
+    assign pair_credit[j] = credit;
+    assign pair_hit[j] = hit;
+    assign pair_drop[j] = drop;
+  end
+
+  // ROOT RESPONSE REGISTER
+  always_ff @(posedge pair_clk[1]) begin
+    if (!pair_rst_n[1]) begin
+      rsp_valid <= 1'b0;
+      credit_return <= '0;
+      hit_pulse <= '0;
+      drop_pulse <= '0;
+    end else begin
+      rsp_valid <= |pair_valid;
+      credit_return <= pair_credit;
+      hit_pulse <= pair_hit;
+      drop_pulse <= pair_drop;
+    end
+  end
+
+  always_ff @(posedge pair_clk[1]) begin
+    rsp_tag <= pair_tag[0] | pair_tag[1] | pair_tag[2] | pair_tag[3];
+    rsp_data <= pair_data[0] | pair_data[1] | pair_data[2] | pair_data[3];
+  end
+
+  // CHECKS
+  always_ff @(posedge pair_clk[1]) begin
+    if (pair_rst_n[1]) begin
+      assert (!(grant_valid && issue_read && issue_cmd.broadcast));
+      assert ((mnt_rsp_valid & (mnt_rsp_valid - 8'd1)) == 8'd0);
+      for (int k = 0; k < PIPES; k++) begin
+        assert (mnt_rsp_valid[k] || (mnt_rsp_tag[k] == 3'd0 && mnt_rsp_data[k] == '0));
+      end
+    end
+  end
+
+endmodule
