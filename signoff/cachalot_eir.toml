@@ -1,0 +1,36 @@
+include = "signoff/cachalot_eir.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cachalot_eir/synth.v"
+odb = "build/cachalot_eir/final.odb"
+gds = "build/cachalot_eir/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cachalot_eir.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cachalot_eir.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "lookup_partition"
+lef = "build/lookup_partition/views/lookup_partition.lef"
+gds = "build/lookup_partition/final.gds"
+lib = { slow = "build/lookup_partition/views/lookup_partition_slow.lib", fast = "build/lookup_partition/views/lookup_partition_fast.lib", typical = "build/lookup_partition/views/lookup_partition_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the database after synthesis"
+
+[power]
+workload = "test=workload"
+macro_mw = { fakeram_256x128 = 3.0 }

@@ -1,0 +1,54 @@
+include = "signoff/lookup_partition.limits.toml"
+design = "designs/lookup_partition.json"
+
+[files]
+synth = "build/lookup_partition/synth.v"
+odb = "build/lookup_partition/final.odb"
+gds = "build/lookup_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lookup_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lookup_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# PORT BUDGETS
+# Derived from the top's budgets in the specification, section "Port budgets".
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["mnt_cmd_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["mnt_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+against = "pin"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched on the database after synthesis"
