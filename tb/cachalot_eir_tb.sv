@@ -677,6 +677,9 @@ module cachalot_eir_tb;
     reg_read_word(profile_address(pipe, index), data);
     model.commit_pipe(pipe);
     expected = model.profile_of(pipe, index);
+    if (index >= PROFILE_DEPTH && data != 0) begin
+      report_error($sformatf("pipe %0d PROFILE[%0d] beyond the depth read %h", pipe, index, data));
+    end
     if (data[31] != expected.valid || data[30:28] != 3'd0 || (expected.valid && data[27:0] != expected.value)) begin
       report_error($sformatf("pipe %0d PROFILE[%0d] read %h, expected valid %0d value %h", pipe, index, data,
                              expected.valid, expected.value));
@@ -1121,7 +1124,7 @@ module cachalot_eir_tb;
     // profiles and tables
     for (int k = 0; k < PIPES; k++) begin
       for (int i = 0; i < 4; i++) write_profile(k, i, 14'(64 + random_below(9000)), 14'(random_next()));
-      // pipe 0 holds more keys than slots, so every insert there walks
+      // pipe 0 holds more keys than slots, so its inserts walk
       if (k == 0) make_cluster(k, 2, 1, 1, 1, keys);
       else make_cluster(k, 1, 1, 1, 1, keys);
       workload_cluster[k] = keys;
@@ -1179,6 +1182,7 @@ module cachalot_eir_tb;
     int moves;
     int several;
     int reads;
+    bit [33:0] lone;
     bit engine_active;
     bit answered;
     bit [55:0] result;
@@ -1218,6 +1222,10 @@ module cachalot_eir_tb;
     if (engine_full_total == 0) report_error("32 keys in 28 places were never refused");
     if (several == 0) report_error("no insert needed several moves");
 
+    // a full stash still takes updates and inserts into a free slot
+    lone = lone_key(0);
+    engine(ENGINE_INSERT, 0, lone, random_data(4), CODE_INSERTED);
+
     // finds, updates in place (stash residents among them) and refusals
     foreach (wide[i]) if (i < 6) engine(ENGINE_FIND, 0, wide[i], '0);
     foreach (present[i]) begin
@@ -1250,6 +1258,7 @@ module cachalot_eir_tb;
     present.delete();
     foreach (wide[i]) if (model.pipes[0].is_present(wide[i])) present.push_back(wide[i]);
     for (int i = 0; i < present.size() && i < 16; i++) engine(ENGINE_DELETE, 0, present[i], '0, CODE_DELETED);
+
     // profile reads share the one read slot with the engine's bucket and stash reads
     set_traffic(8'hFF, TRAFFIC_FULL);
     for (int i = 0; i < 16 && i < present.size(); i += 8) begin
@@ -1268,6 +1277,8 @@ module cachalot_eir_tb;
       join
       if (code != CODE_INSERTED) report_error($sformatf("insert at full rate gave code %0d", code));
     end
+
+    $display("moves: %0d profile reads while the engine read the tables", reads);
 
     // background walks empty the stash
     set_traffic(8'h03, TRAFFIC_RANDOM, 150);
