@@ -34,3 +34,8 @@ reason = "scan flops are swapped in and stitched on the database after synthesis
 [power]
 workload = "test=workload"
 macro_mw = { fakeram_256x128 = 3.0 }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each chain's bit where a top chain passes from one pair's shift clock to the next"
