@@ -53,31 +53,36 @@ module bist_controller
   assign element_last_step = write_phase || element == 3'd5;
 
   // COMMAND
+  // The command is registered from the state of the cycle before. A taken command clears src_valid for one
+  // cycle, in which the new state is decoded, so the register never offers a stale command.
+  mnt_cmd_t command;
+  logic command_valid;
+
   always_comb begin
-    src_cmd = '0;
-    src_cmd.broadcast = 1'b1;
-    src_cmd.way = 4'b1111;
-    src_valid = 1'b0;
+    command = '0;
+    command.broadcast = 1'b1;
+    command.way = 4'b1111;
+    command_valid = 1'b0;
     case (state)
       STATE_CLEAR: begin
-        src_valid = 1'b1;
-        src_cmd.op = OP_BIST_CLEAR;
+        command_valid = 1'b1;
+        command.op = OP_BIST_CLEAR;
       end
       STATE_MARCH: begin
-        src_valid = 1'b1;
-        src_cmd.op = write_phase ? OP_BUCKET_WRITE : OP_BIST_READ;
-        src_cmd.bucket = address;
-        src_cmd.data = {128{data_one}};
+        command_valid = 1'b1;
+        command.op = write_phase ? OP_BUCKET_WRITE : OP_BIST_READ;
+        command.bucket = address;
+        command.data = {128{data_one}};
       end
       STATE_STASH: begin
-        src_valid = 1'b1;
-        src_cmd.op = OP_STASH_CLEAR;
+        command_valid = 1'b1;
+        command.op = OP_STASH_CLEAR;
       end
       STATE_STATUS: begin
-        src_valid = !status_wait;
-        src_cmd.op = OP_BIST_STATUS;
-        src_cmd.broadcast = 1'b0;
-        src_cmd.partition = status_index;
+        command_valid = !status_wait;
+        command.op = OP_BIST_STATUS;
+        command.broadcast = 1'b0;
+        command.partition = status_index;
       end
       default: begin
       end
@@ -90,6 +95,18 @@ module bist_controller
 
   assign accepted = src_valid && src_ready;
   assign status_beat = rsp_valid && rsp_tag[2] && status_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      src_valid <= 1'b0;
+    end else begin
+      src_valid <= command_valid && !accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    src_cmd <= command;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -177,7 +177,7 @@ module cachalot_eir
   mnt_cmd_t [2:0] src_cmd;
   logic [7:0] engine_credit;
   logic [7:0] bist_credit;
-  logic rsp_valid;
+  logic [2:0] rsp_valid;
   logic [2:0] rsp_tag;
   logic [127:0] rsp_data;
   logic [7:0] hit_pulse;
@@ -228,7 +228,7 @@ module cachalot_eir
     .src_valid(src_valid[1]),
     .src_ready(src_ready[1]),
     .src_cmd(src_cmd[1]),
-    .rsp_valid(rsp_valid),
+    .rsp_valid(rsp_valid[1]),
     .rsp_profile(rsp_data[28:0])
   );
 
@@ -255,7 +255,7 @@ module cachalot_eir
     .src_ready(src_ready[0]),
     .src_cmd(src_cmd[0]),
     .src_credit(engine_credit),
-    .rsp_valid(rsp_valid),
+    .rsp_valid(rsp_valid[0]),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data)
   );
@@ -275,7 +275,7 @@ module cachalot_eir
     .src_ready(src_ready[2]),
     .src_cmd(src_cmd[2]),
     .src_credit(bist_credit),
-    .rsp_valid(rsp_valid),
+    .rsp_valid(rsp_valid[2]),
     .rsp_tag(rsp_tag),
     .rsp_data(rsp_data)
   );

@@ -59,22 +59,60 @@ module control_regs
   localparam logic [13:0] WORD_BIST_FAIL = 14'h000E;
   localparam logic [31:0] ID_VALUE = 32'hCA7E_0001;
 
+  // OPERATION REGISTER
+  // The bridge stands at the west end of the band, so its operation is registered here before any decode.
+  logic operation_valid;
+  logic operation_write;
+  logic [15:2] operation_addr;
+  logic [31:0] operation_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_valid <= 1'b0;
+    end else begin
+      operation_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      operation_write <= op_write;
+      operation_addr <= op_addr;
+      operation_wdata <= op_wdata;
+    end
+  end
+
   logic [13:0] word;
   logic [7:0] enable_value;
   logic counter_space;
   logic profile_space;
   logic [2:0] pipe;
 
-  assign word = op_addr[15:2];
-  assign enable_value = op_wdata[7:0];
-  assign counter_space = op_addr[15:7] == 9'h002;          // 0x0100 to 0x017F
-  assign profile_space = op_addr[15:11] == 5'h02;          // 0x1000 to 0x17FF
-  assign pipe = counter_space ? op_addr[6:4] : op_addr[10:8];
+  assign word = operation_addr[15:2];
+  assign enable_value = operation_wdata[7:0];
+  assign counter_space = operation_addr[15:7] == 9'h002;     // 0x0100 to 0x017F
+  assign profile_space = operation_addr[15:11] == 5'h02;     // 0x1000 to 0x17FF
+  assign pipe = counter_space ? operation_addr[6:4] : operation_addr[10:8];
 
   // COUNTERS
   logic [7:0][31:0] lookup_count;
   logic [7:0][31:0] hit_count;
   logic [7:0][31:0] drop_count;
+  logic [7:0] lookup_event;                 // pulses from the pair regions, registered before the adders
+  logic [7:0] hit_event;
+  logic [7:0] drop_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_event <= '0;
+      hit_event <= '0;
+      drop_event <= '0;
+    end else begin
+      lookup_event <= lookup_pulse;
+      hit_event <= hit_pulse;
+      drop_event <= drop_pulse;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,9 +121,9 @@ module control_regs
       drop_count <= '0;
     end else begin
       for (int k = 0; k < PIPES; k++) begin
-        lookup_count[k] <= lookup_count[k] + 32'(lookup_pulse[k]);
-        hit_count[k] <= hit_count[k] + 32'(hit_pulse[k]);
-        drop_count[k] <= drop_count[k] + 32'(drop_pulse[k]);
+        lookup_count[k] <= lookup_count[k] + 32'(lookup_event[k]);
+        hit_count[k] <= hit_count[k] + 32'(hit_event[k]);
+        drop_count[k] <= drop_count[k] + 32'(drop_event[k]);
       end
     end
   end
@@ -106,7 +144,7 @@ module control_regs
   always_comb begin
     read_value = '0;
     if (counter_space) begin
-      case (op_addr[3:2])
+      case (operation_addr[3:2])
         2'd0: read_value = lookup_count[pipe];
         2'd1: read_value = hit_count[pipe];
         2'd2: read_value = drop_count[pipe];
@@ -130,10 +168,11 @@ module control_regs
   end
 
   // OPERATION SEQUENCE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_ENABLE,
     STATE_PROFILE,
+    STATE_PROFILE_ISSUE,
     STATE_PROFILE_WAIT
   } state_t;
 
@@ -153,16 +192,19 @@ module control_regs
     end
   end
 
-  assign engine_op_known = op_wdata[2:0] >= 3'd1 && op_wdata[2:0] <= 3'd5;
+  assign engine_op_known = operation_wdata[2:0] >= 3'd1 && operation_wdata[2:0] <= 3'd5;
   assign bist_start_allowed = !bist_running && !engine_busy && lookup_enable == 8'd0;
   assign accepted = src_valid && src_ready;
 
+  // The issuer's holding register is empty again (src_ready) once a taken command has been issued, and only then
+  // is a profile or enable write acknowledged or the next enable command offered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       op_done <= 1'b0;
       engine_start <= 1'b0;
       bist_start <= 1'b0;
+      src_valid <= 1'b0;
       lookup_enable <= '0;
       error <= '0;
       key_low <= '0;
@@ -172,27 +214,32 @@ module control_regs
       op_done <= 1'b0;
       engine_start <= 1'b0;
       bist_start <= 1'b0;
+      if (accepted) begin
+        src_valid <= 1'b0;
+      end
+
       case (state)
         STATE_IDLE: begin
-          if (op_valid && profile_space) begin
+          if (operation_valid && profile_space) begin
+            src_valid <= 1'b1;
             state <= STATE_PROFILE;
-          end else if (op_valid && op_write && word == WORD_LOOKUP_EN && !bist_running) begin
+          end else if (operation_valid && operation_write && word == WORD_LOOKUP_EN && !bist_running) begin
             state <= STATE_ENABLE;
-          end else if (op_valid) begin
+          end else if (operation_valid) begin
             op_done <= 1'b1;
           end
 
-          if (op_valid && op_write && !profile_space) begin
+          if (operation_valid && operation_write && !profile_space) begin
             case (word)
               WORD_LOOKUP_EN: begin
                 if (bist_running) begin
                   error[0] <= 1'b1;
                 end
               end
-              WORD_ERROR: error <= error & ~op_wdata[2:0];
-              WORD_ENG_KEY_LO: key_low <= op_wdata;
-              WORD_ENG_KEY_HI: key_high <= op_wdata[1:0];
-              WORD_ENG_DATA: entry_data <= op_wdata[29:0];
+              WORD_ERROR: error <= error & ~operation_wdata[2:0];
+              WORD_ENG_KEY_LO: key_low <= operation_wdata;
+              WORD_ENG_KEY_HI: key_high <= operation_wdata[1:0];
+              WORD_ENG_DATA: entry_data <= operation_wdata[29:0];
               WORD_ENG_CMD: begin
                 if (engine_busy || bist_running) begin
                   error[1] <= 1'b1;
@@ -201,9 +248,9 @@ module control_regs
                 end
               end
               WORD_BIST_CTRL: begin
-                if (op_wdata[0] && bist_start_allowed) begin
+                if (operation_wdata[0] && bist_start_allowed) begin
                   bist_start <= 1'b1;
-                end else if (op_wdata[0]) begin
+                end else if (operation_wdata[0]) begin
                   error[2] <= 1'b1;
                 end
               end
@@ -215,19 +262,28 @@ module control_regs
 
         // One OP_ENABLE_WRITE per pipe whose bit changes, lowest pipe first.
         STATE_ENABLE: begin
-          if (enable_pending == 8'd0) begin
+          if (accepted) begin
+            lookup_enable[src_cmd.partition] <= src_cmd.data[0];
+          end
+          if (!src_valid && src_ready && enable_pending != 8'd0) begin
+            src_valid <= 1'b1;
+          end else if (!src_valid && src_ready) begin
             op_done <= 1'b1;
             state <= STATE_IDLE;
-          end else if (accepted) begin
-            lookup_enable[enable_pipe] <= enable_value[enable_pipe];
           end
         end
 
         STATE_PROFILE: begin
-          if (accepted && op_write) begin
+          if (accepted) begin
+            state <= STATE_PROFILE_ISSUE;
+          end
+        end
+
+        STATE_PROFILE_ISSUE: begin
+          if (src_ready && operation_write) begin
             op_done <= 1'b1;
             state <= STATE_IDLE;
-          end else if (accepted) begin
+          end else if (src_ready) begin
             state <= STATE_PROFILE_WAIT;
           end
         end
@@ -248,43 +304,41 @@ module control_regs
 
   // OPERATION DATA
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && op_valid) begin
+    if (state == STATE_IDLE && operation_valid) begin
       enable_pending <= enable_value ^ lookup_enable;
-    end else if (state == STATE_ENABLE && accepted) begin
+    end else if (state == STATE_ENABLE && !src_valid && src_ready) begin
       enable_pending[enable_pipe] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && op_valid && word == WORD_ENG_CMD) begin
-      engine_op <= op_wdata[2:0];
-      engine_pipe <= op_wdata[10:8];
+    if (state == STATE_IDLE && operation_valid && word == WORD_ENG_CMD) begin
+      engine_op <= operation_wdata[2:0];
+      engine_pipe <= operation_wdata[10:8];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && op_valid) begin
-      op_rdata <= op_write ? 32'd0 : read_value;
+    if (state == STATE_IDLE && operation_valid) begin
+      op_rdata <= operation_write ? 32'd0 : read_value;
     end else if (state == STATE_PROFILE_WAIT && rsp_valid) begin
       op_rdata <= {rsp_profile[28], 3'd0, rsp_profile[27:0]};
     end
   end
 
   // MAINTENANCE COMMAND
-  always_comb begin
-    src_cmd = '0;
-    src_valid = 1'b0;
-    if (state == STATE_ENABLE) begin
-      src_valid = enable_pending != 8'd0;
-      src_cmd.partition = enable_pipe;
-      src_cmd.op = OP_ENABLE_WRITE;
-      src_cmd.data[0] = enable_value[enable_pipe];
-    end else if (state == STATE_PROFILE) begin
-      src_valid = 1'b1;
-      src_cmd.partition = op_addr[10:8];
-      src_cmd.op = op_write ? OP_PROFILE_WRITE : OP_PROFILE_READ;
-      src_cmd.bucket = {2'd0, op_addr[7:2]};
-      src_cmd.data[27:0] = op_wdata[27:0];
+  always_ff @(posedge clk) begin
+    if (state == STATE_IDLE) begin
+      src_cmd <= '0;
+      src_cmd.partition <= operation_addr[10:8];
+      src_cmd.op <= operation_write ? OP_PROFILE_WRITE : OP_PROFILE_READ;
+      src_cmd.bucket <= {2'd0, operation_addr[7:2]};
+      src_cmd.data[27:0] <= operation_wdata[27:0];
+    end else if (state == STATE_ENABLE && !src_valid && src_ready) begin
+      src_cmd <= '0;
+      src_cmd.partition <= enable_pipe;
+      src_cmd.op <= OP_ENABLE_WRITE;
+      src_cmd.data[0] <= enable_value[enable_pipe];
     end
   end
 

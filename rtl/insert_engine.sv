@@ -220,6 +220,14 @@ module insert_engine
     end
   end
 
+  // A read is taken only with no read active, so a beat never meets an accepted read and the bucket words
+  // need not look at the issuer's handshake.
+  always_ff @(posedge clk) begin
+    if (beat && !read_stash) begin
+      words[rsp_tag[1:0]] <= rsp_data;
+    end
+  end
+
   // Beats arrive in ascending order, so the first hit of each kind is the lowest way, slot or entry.
   always_ff @(posedge clk) begin
     if (accepted && command.op == OP_BUCKET_READ) begin
@@ -233,7 +241,6 @@ module insert_engine
       stash_seen <= 1'b0;
       pick_valid <= 1'b0;
     end else if (beat && !read_stash) begin
-      words[rsp_tag[1:0]] <= rsp_data;
       if (!match_valid && beat_match != 2'b00) begin
         match_valid <= 1'b1;
         match_way <= rsp_tag[1:0];
@@ -618,9 +625,10 @@ module insert_engine
   assign walk_quiet = state == STATE_IDLE && !command_pending && outstanding == 3'd0;
 
   // CHECKS
+  // Four commands can wait at the partition and one more in the issuer's holding register.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (outstanding <= 3'(QUEUE_DEPTH));
+      assert (outstanding <= 3'(QUEUE_DEPTH + 1));
       assert ((src_credit & ~(8'd1 << pipe)) == 8'd0);
       assert (!(cmd_start && busy));
     end

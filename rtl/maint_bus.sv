@@ -13,7 +13,7 @@ module maint_bus
   output logic [7:0] bist_credit,
 
   // READ RETURN AND EVENTS
-  output logic rsp_valid,
+  output logic [2:0] rsp_valid,            // per source, set only for the source whose read is outstanding
   output logic [2:0] rsp_tag,
   output logic [127:0] rsp_data,
   output logic [7:0] hit_pulse,
@@ -44,16 +44,44 @@ module maint_bus
   logic [7:0] has_credit;
   logic [7:0] credit_return;               // root response register
   logic read_busy;
+  logic [1:0] read_source;
+
+  // HOLDING REGISTERS
+  // Each source hands its command to a one-entry register, and src_ready is that register being empty, so no
+  // source sees the arbitration combinationally. A source can thus offer one command every other cycle.
+  logic [2:0] hold_valid;
+  mnt_cmd_t [2:0] hold_cmd;
+  logic [2:0][7:0] hold_target;
+  logic [2:0] hold_read;
+  logic [2:0] grant;
+
+  assign src_ready = ~hold_valid;
+
+  always_ff @(posedge pair_clk[1]) begin
+    if (!pair_rst_n[1]) begin
+      hold_valid <= 3'b000;
+    end else begin
+      hold_valid <= (hold_valid & ~grant) | (src_valid & ~hold_valid);
+    end
+  end
+
+  always_ff @(posedge pair_clk[1]) begin
+    for (int s = 0; s < 3; s++) begin
+      if (src_valid[s] && !hold_valid[s]) begin
+        hold_cmd[s] <= src_cmd[s];
+        hold_target[s] <= src_cmd[s].broadcast ? 8'hFF : 8'd1 << src_cmd[s].partition;
+        hold_read[s] <= op_is_read(src_cmd[s].op);
+      end
+    end
+  end
 
   // ELIGIBLE SOURCES
   // A command waits until every partition it addresses has a credit, and a read waits for the one in flight.
-  logic [2:0][7:0] target;
   logic [2:0] eligible;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      target[s] = src_cmd[s].broadcast ? 8'hFF : 8'd1 << src_cmd[s].partition;
-      eligible[s] = src_valid[s] && (target[s] & ~has_credit) == 8'd0 && !(read_busy && op_is_read(src_cmd[s].op));
+      eligible[s] = hold_valid[s] && (hold_target[s] & ~has_credit) == 8'd0 && !(read_busy && hold_read[s]);
     end
   end
 
@@ -76,26 +104,19 @@ module maint_bus
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      src_ready[s] = grant_valid && grant_source == 2'(s);
+      grant[s] = grant_valid && grant_source == 2'(s);
     end
   end
 
   always_comb begin
-    case (grant_source)
-      2'd0: begin
-        issue_cmd = src_cmd[0];
-        issue_target = target[0];
-      end
-      2'd1: begin
-        issue_cmd = src_cmd[1];
-        issue_target = target[1];
-      end
-      default: begin
-        issue_cmd = src_cmd[2];
-        issue_target = target[2];
-      end
-    endcase
-    issue_read = op_is_read(issue_cmd.op);
+    issue_cmd = '0;
+    issue_target = '0;
+    issue_read = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      issue_cmd = issue_cmd | (grant[s] ? hold_cmd[s] : '0);
+      issue_target = issue_target | (grant[s] ? hold_target[s] : 8'd0);
+      issue_read = issue_read | (grant[s] && hold_read[s]);
+    end
   end
 
   // CREDITS AND SOURCE FIFOS
@@ -108,7 +129,7 @@ module maint_bus
     logic to_engine;
     logic to_bist;
 
-    assign take = grant_valid && issue_target[k];
+    assign take = issue_target[k];
     assign has_credit[k] = count != 3'd0;
 
     always_ff @(posedge pair_clk[1]) begin
@@ -152,6 +173,7 @@ module maint_bus
     if (!pair_rst_n[1]) begin
       last_grant <= 2'd2;
       read_busy <= 1'b0;
+      read_source <= 2'd0;
     end else begin
       if (grant_valid) begin
         last_grant <= grant_source;
@@ -159,87 +181,98 @@ module maint_bus
 
       if (grant_valid && issue_read) begin
         read_busy <= 1'b1;
-      end else if (rsp_valid && rsp_tag[2]) begin
+        read_source <= grant_source;
+      end else if (rsp_valid != 3'b000 && rsp_tag[2]) begin
         read_busy <= 1'b0;
       end
     end
   end
 
   // ROOT COMMAND REGISTER
-  logic root_valid;
-  mnt_cmd_t root_cmd;
+  // The select bits are decoded before each stage register, so a partition's mnt_cmd_valid is a flop output.
+  typedef struct packed {
+    logic [3:0] op;
+    logic [3:0] way;
+    logic [7:0] bucket;
+    logic [127:0] data;
+    logic stash_write;
+    logic [2:0] stash_index;
+    logic [63:0] stash_data;
+  } stage_cmd_t;
+
+  logic [7:0] root_select;
+  stage_cmd_t root_cmd;
 
   always_ff @(posedge pair_clk[1]) begin
     if (!pair_rst_n[1]) begin
-      root_valid <= 1'b0;
+      root_select <= 8'd0;
     end else begin
-      root_valid <= grant_valid;
+      root_select <= issue_target;
     end
   end
 
   always_ff @(posedge pair_clk[1]) begin
     if (grant_valid) begin
-      root_cmd <= issue_cmd;
+      root_cmd.op <= issue_cmd.op;
+      root_cmd.way <= issue_cmd.way;
+      root_cmd.bucket <= issue_cmd.bucket;
+      root_cmd.data <= issue_cmd.data;
+      root_cmd.stash_write <= issue_cmd.stash_write;
+      root_cmd.stash_index <= issue_cmd.stash_index;
+      root_cmd.stash_data <= issue_cmd.stash_data;
     end
   end
 
   // WEST AND EAST STAGES
   // Partitions 2 to 5 take the root register, the outer pairs one stage later.
-  logic root_to_west;
-  logic root_to_east;
-  logic west_valid;
-  logic east_valid;
-  mnt_cmd_t west_cmd;
-  mnt_cmd_t east_cmd;
-
-  assign root_to_west = root_valid && (root_cmd.broadcast || root_cmd.partition[2:1] == 2'd0);
-  assign root_to_east = root_valid && (root_cmd.broadcast || root_cmd.partition[2:1] == 2'd3);
+  logic [1:0] west_select;
+  logic [1:0] east_select;
+  stage_cmd_t west_cmd;
+  stage_cmd_t east_cmd;
 
   always_ff @(posedge pair_clk[0]) begin
     if (!pair_rst_n[0]) begin
-      west_valid <= 1'b0;
+      west_select <= 2'b00;
     end else begin
-      west_valid <= root_to_west;
+      west_select <= root_select[1:0];
     end
   end
 
   always_ff @(posedge pair_clk[0]) begin
-    if (root_to_west) begin
+    if (root_select[1:0] != 2'b00) begin
       west_cmd <= root_cmd;
     end
   end
 
   always_ff @(posedge pair_clk[3]) begin
     if (!pair_rst_n[3]) begin
-      east_valid <= 1'b0;
+      east_select <= 2'b00;
     end else begin
-      east_valid <= root_to_east;
+      east_select <= root_select[7:6];
     end
   end
 
   always_ff @(posedge pair_clk[3]) begin
-    if (root_to_east) begin
+    if (root_select[7:6] != 2'b00) begin
       east_cmd <= root_cmd;
     end
   end
 
-  // PARTITION DECODE
+  // PARTITION COMMANDS
   for (genvar k = 0; k < PIPES; k++) begin : gen_partition
-    logic stage_valid;
-    mnt_cmd_t stage_cmd;
+    stage_cmd_t stage_cmd;
 
     if (k < 2) begin : gen_west
-      assign stage_valid = west_valid;
+      assign mnt_cmd_valid[k] = west_select[k];
       assign stage_cmd = west_cmd;
     end else if (k >= 6) begin : gen_east
-      assign stage_valid = east_valid;
+      assign mnt_cmd_valid[k] = east_select[k-6];
       assign stage_cmd = east_cmd;
     end else begin : gen_root
-      assign stage_valid = root_valid;
+      assign mnt_cmd_valid[k] = root_select[k];
       assign stage_cmd = root_cmd;
     end
 
-    assign mnt_cmd_valid[k] = stage_valid && (stage_cmd.broadcast || stage_cmd.partition == 3'(k));
     assign mnt_cmd_op[k] = stage_cmd.op;
     assign mnt_cmd_way[k] = stage_cmd.way;
     assign mnt_cmd_bucket[k] = stage_cmd.bucket;
@@ -296,12 +329,14 @@ module maint_bus
   // ROOT RESPONSE REGISTER
   always_ff @(posedge pair_clk[1]) begin
     if (!pair_rst_n[1]) begin
-      rsp_valid <= 1'b0;
+      rsp_valid <= 3'b000;
       credit_return <= '0;
       hit_pulse <= '0;
       drop_pulse <= '0;
     end else begin
-      rsp_valid <= |pair_valid;
+      for (int s = 0; s < 3; s++) begin
+        rsp_valid[s] <= |pair_valid && read_source == 2'(s);
+      end
       credit_return <= pair_credit;
       hit_pulse <= pair_hit;
       drop_pulse <= pair_drop;
