@@ -475,7 +475,8 @@ meets the issuer through the same port.
    * - ``src_ready``
      - in
      - 1
-     - The issuer takes the command
+     - Registered. High while the source's one-entry holding register in the issuer is empty, so a source offers at
+       most one command every two cycles, and a taken command may wait there for credits.
    * - ``src_cmd``
      - out
      - 216
@@ -488,9 +489,10 @@ meets the issuer through the same port.
    * - ``rsp_valid``, ``rsp_tag``, ``rsp_data``
      - in
      - 1, 3, 128
-     - The block's read beats, given to all sources. Only the source with the outstanding read uses them.
+     - The block's read beats. Tag and data go to all sources, and ``rsp_valid`` only to the source whose read is
+       outstanding, because a taken command may still wait in the holding register.
 
-The issuer serves the sources round robin. It issues a command only when all addressed partitions have a credit, and a
+The issuer serves the sources' holding registers round robin. It issues a command only when all addressed partitions have a credit, and a
 read only when no other read is outstanding.
 
 

@@ -138,8 +138,9 @@ Maintenance bus and issuer
 One issuer in ``maint_bus`` owns the partitions' credits. Three sources hand it commands (``insert_engine``,
 ``control_regs`` for profile and enable commands, ``bist_controller``), and it serves them round robin. For each
 partition it keeps a credit counter (four at reset) and a four-deep FIFO that records the source of each outstanding
-command. A command is issued only when all partitions it addresses have a credit, so a broadcast needs all eight.
-Credits return in order, so each returned credit pops the FIFO and is passed to the source that sent the command.
+command. Each source hands its command to a one-entry holding register, and the round robin arbitrates over these,
+so the source's ready is a register and no path runs from one source's decode into another unit. A command is issued
+only when all partitions it addresses have a credit, so a broadcast needs all eight. Credits return in order, so each returned credit pops the FIFO and is passed to the source that sent the command.
 
 At most one read is outstanding in the whole block, which lets the upstream beats be OR-combined. A read is not issued
 while another is outstanding, and the outstanding read ends with the beat marked last. Reads are not broadcast.
@@ -754,7 +755,7 @@ reach 1190.48.
 
 Maintenance rates follow from the idle slots. Under full traffic a partition executes one SRAM command per 128
 cycles. With the pipe disabled, all cycles are idle and the rate is set by the four credits over the bus round trip of
-about ten cycles (estimate).
+about eleven to twelve cycles, with the holding register (estimate).
 
 .. list-table::
    :header-rows: 1
