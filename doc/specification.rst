@@ -96,9 +96,11 @@ block's pins.
        profile index) is registered with the key, length, handle and the lookup enable.
    * - L2
      - SRAM read data of all four ways (eight slots) compared with the key. Slots win over the stash, the lower way
-       wins among slots and slot 0 wins over slot 1. Hit, tag, profile index, length and handle are registered.
+       wins among slots and slot 0 wins over slot 1. The one-hot winner (eight slots and the stash) is registered with
+       the nine candidate tag and profile index fields, the length and the handle.
    * - L3
-     - Profile table read. An index at or above ``PROFILE_DEPTH``, or an entry whose valid bit is clear, reads as the
+     - The winner's tag and profile index are selected by an AND-OR of the nine candidates, and the profile table is
+       read. An index at or above ``PROFILE_DEPTH``, or an entry whose valid bit is clear, reads as the
        default profile (MTU 16383, rewrite 0). A miss reads profile 0.
    * - L4
      - MTU compare (``mtu_drop`` is set when the length exceeds the MTU) and result assembly into the result
@@ -109,8 +111,9 @@ and the maintenance port uses it for SRAM commands. A request is answered with a
 enable is clear or its key type is 0. With the enable clear the SRAMs are not read for lookups, so all cycles are
 idle slots, and each request still gets its miss at the fixed latency.
 
-The four-cycle latency leaves six cycles under the limit of ten. L2 is the stage with the least margin (see
-`Stage budgets`_), and it may be split in two if placed timing calls for it. The latency then becomes five cycles.
+The four-cycle latency leaves six cycles under the limit of ten. L2 had the least margin in the budgets (see
+`Stage budgets`_), so the final select moved into L3 at the cost of about 250 flops for the registered candidates. The
+latency stays at four cycles.
 
 
 Maintenance port
@@ -596,9 +599,11 @@ A flop-to-flop stage has 833 - 25 - 100 - 40 - 10 = 658 ps for logic and wire, a
      - 535 ps
      - 298 ps
 
-L2 is the critical stage, with about 19% of the period left. The registered key reaches the eight comparators through
-its fan-out buffers while the SRAM is still reading, so only the SRAM data is on the path. If placed timing leaves too
-little of that margin, L2 is split after the slot compares.
+L2 is the critical stage in this estimate, with about 19% of the period left. The registered key reaches the eight
+comparators through its fan-out buffers while the SRAM is still reading, so only the SRAM data is on the path. An
+early synthesis check left too little of that margin, so the 9-way select moved into L3, which then holds the select,
+the index decode and the profile read. In the reference placement of the partition (run record "Partition placement
+3") the worst path at SS is that L3 profile read, at +44.9 ps with ideal clocks.
 
 At FF the flops launch in about 40 ps, against the SRAM's 50 ps hold plus 8 ps of uncertainty. The write data inputs
 come straight from the queue with no logic, so they need one or two BUFx2 (about 17 ps each at FF). For 512 data pins
