@@ -1,0 +1,93 @@
+PARTITION_RTL ?= $(addprefix rtl/,eir_pkg.sv clock_gate.sv lookup_hash.sv bucket_ram.sv stash.sv slot_select.sv \
+  profile_table.sv result_stage.sv maint_port.sv lookup_partition.sv)
+PARTITION_BUILD = build/lookup_partition
+PARTITION_WORK = $(CURDIR)/build/orfs
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/lookup_partition/base
+PARTITION_SDC = constraints/lookup_partition.func.sdc flow/lookup_partition/flow.sdc
+STAMP = flow/common/stamp.sh
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/lookup_partition/config.mk WORK_HOME=$(PARTITION_WORK) NUM_CORES=4 \
+  VERILOG_FILES="$(abspath $(PARTITION_RTL))" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
+
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-timing partition-check \
+  partition-check-bad partition-abstract
+
+# SYNTHESIS
+partition-synth:
+	$(STAMP) $(PARTITION_BUILD)/synth.stamp -o $(PARTITION_RESULTS)/1_synth.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_RTL) flow/lookup_partition/config.mk constraints/lookup_partition.func.sdc flow/lookup_partition/flow.sdc -- \
+	  $(PARTITION_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(PARTITION_RESULTS)/1_2_yosys.v $(PARTITION_BUILD)/synth.v
+	@echo "synthesis: $$(grep -cE '^ +[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(PARTITION_BUILD)/synth.v) cells," \
+	  "$$(grep -cE '^ +DFF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' $(PARTITION_BUILD)/synth.v) flops," \
+	  "$$(grep -cE '^ +[A-Za-z0-9]+_ASAP7_75t_SL ' $(PARTITION_BUILD)/synth.v) SLVT"
+
+# FLOORPLAN, POWER GRID AND SCAN FLOPS
+partition-floorplan: partition-synth
+	$(STAMP) $(PARTITION_BUILD)/floorplan.stamp -o $(PARTITION_RESULTS)/2_floorplan.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_RESULTS)/1_2_yosys.v flow/lookup_partition/config.mk $(PARTITION_SDC) \
+	  $(addprefix flow/lookup_partition/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl) -- \
+	  $(PARTITION_ORFS) do-floorplan
+	cp $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_BUILD)/floorplan.odb
+
+# GLOBAL PLACEMENT (CI)
+partition-gpl: partition-floorplan
+	$(STAMP) $(PARTITION_BUILD)/gpl.stamp -o $(PARTITION_RESULTS)/3_3_place_gp.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/floorplan.stamp flow/lookup_partition/pins.tcl flow/lookup_partition/connect_supplies.tcl -- \
+	  $(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_func \
+	  CHECK_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc CHECK_ENDPOINTS=1
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_shift \
+	  CHECK_SDC=$(CURDIR)/constraints/lookup_partition.shift.sdc CHECK_ENDPOINTS=0
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_flow \
+	  CHECK_SDC=$(CURDIR)/flow/lookup_partition/flow.sdc CHECK_ENDPOINTS=1
+	cp $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_BUILD)/gpl.odb
+
+# PLACEMENT
+partition-place: partition-floorplan
+	$(STAMP) $(PARTITION_BUILD)/place.stamp -o $(PARTITION_RESULTS)/3_place.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/floorplan.stamp flow/lookup_partition/pins.tcl flow/lookup_partition/connect_supplies.tcl \
+	  flow/lookup_partition/place_repair.tcl -- \
+	  $(PARTITION_ORFS) do-place
+	cp $(PARTITION_RESULTS)/3_place.odb $(PARTITION_BUILD)/placed.odb
+	$(MAKE) --no-print-directory partition-timing
+
+partition-timing:
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+	  TIMING_ODB=$(CURDIR)/$(PARTITION_BUILD)/placed.odb TIMING_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc \
+	  TIMING_REPORT=$(CURDIR)/$(PARTITION_BUILD)/reports/placed_timing_slow.rpt
+
+# FLOORPLAN AND SCAN TARGETS
+PARTITION_CHECK_ODB ?= $(PARTITION_BUILD)/placed.odb
+
+partition-check:
+	CHECK_ODB=$(PARTITION_CHECK_ODB) CHECK_CONFIG=flow/lookup_partition/config.mk \
+	  openroad -exit -no_init -no_splash scripts/check_partition_floorplan.tcl
+
+# The bad case breaks one rule of each kind, and the check must name every one of them.
+PARTITION_BAD_RULES = routing_layers row_halo orientation_way1 halo_rows pin_sides scan_flops
+
+partition-check-bad:
+	CHECK_SOURCE=$(PARTITION_CHECK_ODB) CHECK_BAD=$(PARTITION_BUILD)/bad/placed.odb \
+	  openroad -exit -no_init -no_splash tests/cases/partition_floorplan_bad.tcl
+	CHECK_ODB=$(PARTITION_BUILD)/bad/placed.odb CHECK_CONFIG=tests/cases/partition_floorplan_bad.mk \
+	  openroad -exit -no_init -no_splash scripts/check_partition_floorplan.tcl > $(PARTITION_BUILD)/bad/check.log; \
+	  test $$? -ne 0
+	for rule in $(PARTITION_BAD_RULES); do \
+	  grep -q "^FAIL $$rule:" $(PARTITION_BUILD)/bad/check.log || { echo "bad case: $$rule not caught"; exit 1; }; \
+	done
+	@echo "bad case: the check failed on every broken rule"
+
+# ABSTRACT
+# One corner a session: with both loaded, the fast view gets the slow clock-to-output.
+partition-abstract: partition-place
+	mkdir -p $(PARTITION_BUILD)/views
+	for corner in slow fast; do \
+	  $(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CURDIR)/$(PARTITION_BUILD)/placed.odb \
+	    ABSTRACT_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc VIEWS_DIR=$(CURDIR)/$(PARTITION_BUILD)/views \
+	    || exit 1; \
+	done

@@ -1,0 +1,6 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 1
