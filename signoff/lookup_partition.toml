@@ -19,25 +19,32 @@ name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
 # PORT BUDGETS
-# Derived from the top's budgets in the specification, section "Port budgets".
+# Derived from the top's budgets in the specification, section "Port budgets of the partition".
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = ["req_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["res_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["mnt_cmd_*", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["mnt_rsp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
