@@ -25,8 +25,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload", "+test=moves", "+test=profile", "+test=clear", "+test=bist",
-                 "+test=core_reset", "+test=reg_reset", "+test=shift", "+test=regs"]
+    "plusargs": ["+test=workload", "+test=moves", "+test=profile", "+test=profile_table", "+test=stash",
+                 "+test=clear", "+test=bist +sram_fault", "+test=core_reset", "+test=reg_reset", "+test=shift",
+                 "+test=regs"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/eir_ref_model.sv",

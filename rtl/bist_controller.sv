@@ -158,7 +158,11 @@ module bist_controller
           end
           if (status_beat) begin
             status_wait <= 1'b0;
-            fail[4*status_index +: 4] <= rsp_data[3:0];
+            for (int k = 0; k < PIPES; k++) begin
+              if (status_index == 3'(k)) begin
+                fail[4*k +: 4] <= rsp_data[3:0];
+              end
+            end
             if (status_index == 3'd7) begin
               state <= STATE_FINISH;
             end

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS) with the functional SDC; before the
+clock tree the clocks are ideal. Hold is given where the run has a built tree. Overflow and DRC counts are for runs
+that reached global or detailed routing. Area is the standard-cell area without taps, macros and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 9 8 8 8 12 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - Partition placement 1
+     - detailed placement
+     - -31.9
+     - -67.3
+     - not timed
+     - not run
+     - not run
+     - 22,739
+     - 9,132 (all instances)
+   * - Partition placement 2
+     - detailed placement
+     - -3.9
+     - -24.1
+     - not timed
+     - not run
+     - not run
+     - 22,340
+     - 9,116 (all instances)
+   * - Partition placement 3
+     - detailed placement
+     - +44.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 21,423
+     - see the record
+   * - Partition global placement (CI)
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - see the record
+     - see the record
