@@ -138,18 +138,54 @@ module control_regs
   assign engine_key = {key_high, key_low};
   assign engine_data = entry_data;
 
+  // COUNTER READ
+  // The counters spread along the band, so their multiplexer gets a cycle of its own after a registered select.
+  // Every operation therefore starts two cycles after it is registered (operation_go).
+  logic operation_pending;
+  logic operation_go;
+  logic [7:0][2:0] counter_select;
+  logic [31:0] counter_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_pending <= 1'b0;
+      operation_go <= 1'b0;
+    end else begin
+      operation_pending <= operation_valid;
+      operation_go <= operation_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PIPES; k++) begin
+      for (int field = 0; field < 3; field++) begin
+        counter_select[k][field] <= counter_space && pipe == 3'(k) && operation_addr[3:2] == 2'(field);
+      end
+    end
+  end
+
+  logic [31:0] counter_next;
+
+  always_comb begin
+    counter_next = '0;
+    for (int k = 0; k < PIPES; k++) begin
+      counter_next = counter_next | ({32{counter_select[k][0]}} & lookup_count[k]);
+      counter_next = counter_next | ({32{counter_select[k][1]}} & hit_count[k]);
+      counter_next = counter_next | ({32{counter_select[k][2]}} & drop_count[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counter_value <= counter_next;
+  end
+
   // READ MULTIPLEXER
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     if (counter_space) begin
-      case (operation_addr[3:2])
-        2'd0: read_value = lookup_count[pipe];
-        2'd1: read_value = hit_count[pipe];
-        2'd2: read_value = drop_count[pipe];
-        default: read_value = '0;
-      endcase
+      read_value = counter_value;
     end else begin
       case (word)
         WORD_ID: read_value = ID_VALUE;
@@ -220,16 +256,16 @@ module control_regs
 
       case (state)
         STATE_IDLE: begin
-          if (operation_valid && profile_space) begin
+          if (operation_go && profile_space) begin
             src_valid <= 1'b1;
             state <= STATE_PROFILE;
-          end else if (operation_valid && operation_write && word == WORD_LOOKUP_EN && !bist_running) begin
+          end else if (operation_go && operation_write && word == WORD_LOOKUP_EN && !bist_running) begin
             state <= STATE_ENABLE;
-          end else if (operation_valid) begin
+          end else if (operation_go) begin
             op_done <= 1'b1;
           end
 
-          if (operation_valid && operation_write && !profile_space) begin
+          if (operation_go && operation_write && !profile_space) begin
             case (word)
               WORD_LOOKUP_EN: begin
                 if (bist_running) begin
@@ -304,7 +340,7 @@ module control_regs
 
   // OPERATION DATA
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && operation_valid) begin
+    if (state == STATE_IDLE && operation_go) begin
       enable_pending <= enable_value ^ lookup_enable;
     end else if (state == STATE_ENABLE && !src_valid && src_ready) begin
       enable_pending[enable_pipe] <= 1'b0;
@@ -312,14 +348,14 @@ module control_regs
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && operation_valid && word == WORD_ENG_CMD) begin
+    if (state == STATE_IDLE && operation_go && word == WORD_ENG_CMD) begin
       engine_op <= operation_wdata[2:0];
       engine_pipe <= operation_wdata[10:8];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && operation_valid) begin
+    if (state == STATE_IDLE && operation_go) begin
       op_rdata <= operation_write ? 32'd0 : read_value;
     end else if (state == STATE_PROFILE_WAIT && rsp_valid) begin
       op_rdata <= {rsp_profile[28], 3'd0, rsp_profile[27:0]};

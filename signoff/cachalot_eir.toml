@@ -2,6 +2,9 @@ include = "signoff/cachalot_eir.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+views = "build/lookup_partition/views"
+
 [files]
 synth = "build/cachalot_eir/synth.v"
 odb = "build/cachalot_eir/final.odb"
@@ -21,9 +24,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "lookup_partition"
-lef = "build/lookup_partition/views/lookup_partition.lef"
+lef = "$views/lookup_partition.lef"
 gds = "build/lookup_partition/final.gds"
-lib = { slow = "build/lookup_partition/views/lookup_partition_slow.lib", fast = "build/lookup_partition/views/lookup_partition_fast.lib", typical = "build/lookup_partition/views/lookup_partition_typical.lib" }
+lib = { slow = "$views/lookup_partition_slow.lib", fast = "$views/lookup_partition_fast.lib", typical = "$views/lookup_partition_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,67 @@
+# Cachalot-EIR
+
+Cachalot-EIR is the egress VLAN and VNI translation resolver of a 12.8 Tb/s data-center switch. It serves eight
+800 Gb/s egress pipes, one lookup per pipe per cycle at 1.2 GHz. Each pipe has its own lookup partition
+(`lookup_partition`), a four-way cuckoo hash table in four 256x128 SRAMs with an 8-entry stash and a 64-entry MTU and
+rewrite profile table, and answers every request at a fixed latency of four cycles. The partitions stand in one row
+under a band of top logic (`cachalot_eir`) that holds the insertion engine, the maintenance bus, memory BIST and the
+register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and staggered shift clocks.
+
+![placed partition](runs/lookup_partition.png)
+
+The design is **not signed off**. The table gives each target against the latest measured figure and the run that
+gave it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | testbench, workload run |
+| lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
+| partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 21,582 synthesized at depth 64 | partition placement 3 |
+| setup at SS, partition | no negative slack | +44.9 ps after placement, ideal clocks | partition placement 3 |
+| partition utilization | 54% routed | 51% placed, 53.4% projected | partition placement 3 |
+| SLVT share | at most 25% of cells | 22.0% in the partition | partition placement 3 |
+| setup at SS, top | no negative slack | open | top placement |
+| hold at SS and FF | no negative slack | not yet timed (no clock tree) | |
+| functional insertion delay | at most 595 ps | not yet built | |
+| hold buffers | under 10% of cell area | not yet built | |
+| static IR drop | 3% at 1.25 x power (1.8% top, 0.6% partition) | not yet run | |
+| scan chains | 34, within 5% at each level | 4 x 1,183 (partition), 1,895 and 1,896 (top) | scan stitch 1 |
+| BIST on the final netlist | passes | not yet run on a final netlist | |
+| line and branch coverage | at least 90% | passes | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 85%, partition 96.7% and 95% | sign-off mutant check |
+
+What is open is listed in `signoff/pending` once a whole sign-off run has been made. Run records are in `runs/`, with
+the table of runs in `runs/runs.rst`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from
+`signoff run signoff/NAME.toml` at both levels signs the design off. It also needs OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, and `rumur` for
+the protocol models (`make model`, outside CI).
+
+## Test command
+
+    make ci
+
+This runs the sign-off checks of the function at both levels (lock, design, bench, and at the top coverage and
+mutants), the partition flow through global placement with its floorplan and scan check (and that check failing on a
+bad database), and `signoff run --early` on the placed partition and on the synthesized top. CI calls it from
+`.ci/run`.
+
+## Layout
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `eir_pkg.sv` holds formats, opcodes and the hash |
+| `tb/` | top-level testbench, transaction-level reference model, SRAM model |
+| `model/` | Murphi models of the maintenance protocol (`make model`) |
+| `constraints/` | SDC of each level for the `func` and `shift` modes |
+| `flow/` | make fragments and Tcl of each level on OpenROAD-flow-scripts |
+| `scripts/` | floorplan and scan checks, the scan shift simulation, the layout picture |
+| `signoff/` | sign-off configuration of each level and the specification's locked limits |
+| `doc/` | specification, interface, design review, protocol model check, integration notes |
+| `runs/` | run table and run records |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
+
+`build/` holds every result and is not committed. Each flow stage reruns when the content of its inputs changes.
