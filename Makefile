@@ -5,6 +5,7 @@ CORES ?= $(shell nproc)
 # FLOW
 include flow/partition.mk
 include flow/top.mk
+include flow/checks.mk
 
 .PHONY: help model ci ci-function ci-flow ci-early
 
