@@ -1,0 +1,64 @@
+export TOP_FLOW = $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_ROOT = $(abspath $(TOP_FLOW)/../..)
+
+# DESIGN
+export DESIGN_NAME = cachalot_eir
+export DESIGN_NICKNAME = cachalot_eir
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cachalot_eir.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# PARTITION VIEWS
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/lookup_partition/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/lookup_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/lookup_partition_slow.lib
+
+# CORNERS
+# Synthesis maps at the slow corner; every later stage repairs and times both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lookup_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/lookup_partition_fast.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+# The partition is no RTL here: its Liberty view defines it as a black box.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# The outline follows the partition's size: a channel of 8 um between partitions, a band of at least 24 um, and
+# a strip along the south edge for the result ports' buffers.
+export TOP_CHANNEL = 8
+export TOP_BAND = 24
+export TOP_SOUTH_GAP = 5.4
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/lookup_partition/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+# The partitions leave only M7 over most of the block, so the placer's congestion model overflows wherever a net's
+# box crosses them and the routability mode diverges. The band's routing is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_buffers.tcl
+# Cells that the fences push onto the partitions below the band may stand up to 55 um from a free row. The
+# displacement limit is in micrometres.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {30 60}
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

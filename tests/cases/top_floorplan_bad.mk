@@ -1,0 +1,4 @@
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M8
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
