@@ -224,7 +224,8 @@ module maint_bus
   end
 
   // WEST AND EAST STAGES
-  // Partitions 2 to 5 take the root register, the outer pairs one stage later.
+  // Partitions 2 to 5 take the root register, the outer pairs one stage later. The stage copies the root register
+  // every cycle, since a load enable decoded at the root would have to cross the same 240 um as the data.
   logic [1:0] west_select;
   logic [1:0] east_select;
   stage_cmd_t west_cmd;
@@ -239,9 +240,7 @@ module maint_bus
   end
 
   always_ff @(posedge pair_clk[0]) begin
-    if (root_select[1:0] != 2'b00) begin
-      west_cmd <= root_cmd;
-    end
+    west_cmd <= root_cmd;
   end
 
   always_ff @(posedge pair_clk[3]) begin
@@ -253,9 +252,7 @@ module maint_bus
   end
 
   always_ff @(posedge pair_clk[3]) begin
-    if (root_select[7:6] != 2'b00) begin
-      east_cmd <= root_cmd;
-    end
+    east_cmd <= root_cmd;
   end
 
   // PARTITION COMMANDS

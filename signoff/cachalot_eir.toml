@@ -28,6 +28,20 @@ lef = "$views/lookup_partition.lef"
 gds = "build/lookup_partition/final.gds"
 lib = { slow = "$views/lookup_partition_slow.lib", fast = "$views/lookup_partition_fast.lib", typical = "$views/lookup_partition_typical.lib" }
 
+# PORTS
+# Drivers and loads as derived in the specification, section "Drivers and loads".
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# In the functional mode the scan pins carry no data; they keep a delay so that nothing is unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
