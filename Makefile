@@ -18,18 +18,34 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side; the flow holds four threads.
 SIGNOFF_CI = build/signoff_ci
+SIGNOFF_CORES = $(shell echo $$(( $(CORES) > 8 ? $(CORES) - 4 : 4 )))
+PARTITION_PLACED_VIEWS = build/lookup_partition/views_placed
 
-ci: ci-function ci-flow ci-early
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/lookup_partition.toml --only lock,design,bench -j $(CORES) --out $(SIGNOFF_CI)/lookup_partition
-	signoff run signoff/cachalot_eir.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out $(SIGNOFF_CI)/cachalot_eir
+	signoff run signoff/lookup_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/lookup_partition
+	signoff run signoff/cachalot_eir.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/cachalot_eir
 
 ci-flow: partition-gpl
 	$(MAKE) --no-print-directory partition-check PARTITION_CHECK_ODB=build/lookup_partition/gpl.odb
 	$(MAKE) --no-print-directory partition-check-bad PARTITION_CHECK_ODB=build/lookup_partition/gpl.odb
+	signoff run signoff/lookup_partition.toml --early build/lookup_partition/gpl.odb -j 4 --out $(SIGNOFF_CI)/lookup_partition.early
+	$(MAKE) --no-print-directory ci-partition-views
+	$(MAKE) --no-print-directory top-synth TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
+	signoff run signoff/cachalot_eir.toml --early build/cachalot_eir/synth.v -D views=$(PARTITION_PLACED_VIEWS) -j 4 \
+	  --out $(SIGNOFF_CI)/cachalot_eir.early
 
-ci-early: partition-gpl top-synth-blackbox
-	signoff run signoff/lookup_partition.toml --early build/lookup_partition/gpl.odb -j $(CORES) --out $(SIGNOFF_CI)/lookup_partition.early
-	signoff run signoff/cachalot_eir.toml --early build/cachalot_eir/synth_blackbox.v -j $(CORES) --out $(SIGNOFF_CI)/cachalot_eir.early
+# Views of the placed partition, with estimated wires and ideal clocks, so that the top can be synthesized and its
+# constraints judged without routing the partition.
+ci-partition-views: partition-place
+	mkdir -p $(PARTITION_PLACED_VIEWS)
+	for corner in slow fast typical; do \
+	  $(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CURDIR)/build/lookup_partition/placed.odb \
+	    ABSTRACT_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc VIEWS_DIR=$(CURDIR)/$(PARTITION_PLACED_VIEWS) \
+	    || exit 1; \
+	done
