@@ -4,7 +4,7 @@ Cachalot-EIR integration notes
 
 Cachalot-EIR serves eight egress pipes of the switch. It takes one request per pipe and cycle from the next-hop stage
 on its north edge and returns one result per request four cycles later to the rewrite pipeline on its south edge.
-Software loads its tables through a 32-bit register port on the west edge. The block is about 890 x 178 um, with the
+Software loads its tables through a 32-bit register port on the west edge. The block is 972 x 194.4 um, with the
 eight lookup partitions in one row along the south and a band of shared logic across the north. These notes give what
 the chip needs from its neighbours and from software. Ports and registers are specified in *Cachalot-EIR interface*.
 

@@ -440,7 +440,11 @@ Floorplan
 The block is a 5:1 rectangle of about 890 x 178 um. The top band is about 24 um tall across the north edge, and the
 eight partitions of about 104 x 154 um sit in one row along the south with plain 8 um channels. The width is
 8 x 104 + 7 x 8 = 888 um plus 1 um at each end, and the height is 154 + 24 = 178 um, so the ratio is 890 / 178 = 5.0.
-These are first-cut values, and the outline is set from the first placement.
+These were the first-cut values. The first placement of the partition (run records "Partition placement 1" and
+"Partition placement 3") reached 59% at 104 x 154 um, so the partition became 111.24 x 164.70 um, sized from 1.12
+times its placed cell area plus the SRAMs at 54%. Its height follows from the width as 1.6 x 111.24 - 12.8 um, which
+keeps the block at 5:1 with 8 um channels. The block is 972 x 194.4 um: 8 x 111.24 + 7 x 8 = 945.9 um of partitions
+and channels, a band of 24.3 um above them and a strip of 5.4 um along the south edge for the result-port buffers.
 
 Inside a partition the four SRAMs (16.72 x 84 um each) form one row at mid-height in two facing pairs, way 0 (MY) and
 way 1 (R0) around a pin channel of about 14 um, then way 2 (MY) and way 3 (R0) likewise. The SRAM pins are on the left
@@ -507,8 +511,8 @@ Utilization is standard cells, taps and macros over the core area, measured on t
      - 54.2% if the whole allowance is used
 
 Without the allowance, a 103 x 150 um outline at 54% leaves 0.124 um2 per cell and nothing for the tree, hold buffers
-and repair. The average of 0.124 um2 is checked at the first synthesis, and the first placement sets the final
-outline.
+and repair. The first synthesis gave 21,582 cells in about 2,900 um2, 0.134 um2 a cell, and the placed outline of
+111.24 x 164.70 um reaches 51% after placement, 53.4% with the allowance (run record "Partition placement 3").
 
 The band holds about 16,000 cells (estimate) in 890 x 24 um, which is about 10% cell density. Its height is set by
 horizontal routing, not by cells (see `Band tracks`_).
