@@ -8,8 +8,10 @@ case, how bad it is, what the plan now does about it, and the test or run that c
 testbench runs (workload, moves, profile, clear, bist, core_reset, reg_reset, shift, regs). The two Murphi models are
 described in *Protocol model check*.
 
-The covering runs are planned together with the design. Their results go into the run records as they are made, and
-a case counts as closed only when its run has passed.
+A case counts as closed only when its covering run has passed. All testbench runs named here pass on the RTL in
+the sign-off tool's bench check, and the two Murphi models pass (``make model``). The physical cases (DR-7 to DR-10)
+stay open until the clock-tree, routing and hold runs of both levels have been made; the placed partition so far
+covers the stage budgets of DR-10 (run record "Partition placement 3") and the outline of DR-9.
 
 
 First review
@@ -86,7 +88,7 @@ First review
        buffers and repair, so the routed utilization ends above 54%.
      - medium
      - Utilization is measured on the routed partition, and the outline is sized at the first placement with about
-       12% allowance. First cut 104 x 154 um, block about 890 x 178 um.
+       12% allowance. First cut 104 x 154 um, set from the first placement to 111.24 x 164.70 um, block 972 x 194.4 um.
      - the utilization script on the routed partition
    * - DR-10
      - The SRAM's typical-only view gives 240 ps clock to output at SS and 196 ps at FF with the 10% derate, not
