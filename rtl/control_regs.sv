@@ -114,8 +114,16 @@ module control_regs
     end
   end
 
+  // The 768 counter flops take their reset from a local register, a cycle after the rest. No event can reach them
+  // in that cycle, because requests are ignored for the first cycles after reset.
+  logic counter_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    counter_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!counter_rst_n) begin
       lookup_count <= '0;
       hit_count <= '0;
       drop_count <= '0;

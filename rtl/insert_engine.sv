@@ -160,6 +160,14 @@ module insert_engine
 
   assign probe_key = walking ? homeless[63:30] : job_key;
 
+  // The beats of a read come back several cycles after the read is issued, so their compare takes a registered
+  // copy of the probe key and starts from a flop.
+  logic [33:0] compare_key;
+
+  always_ff @(posedge clk) begin
+    compare_key <= probe_key;
+  end
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < WAYS; w++) begin
       candidate[w] <= h3_hash(w, probe_key);
@@ -203,7 +211,7 @@ module insert_engine
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       beat_entry[s] = rsp_data[64*s +: 64];
-      beat_match[s] = beat_entry[s][63:30] == probe_key;
+      beat_match[s] = beat_entry[s][63:30] == compare_key;
       beat_empty[s] = beat_entry[s][63:62] == 2'b00;
       beat_index[s] = {rsp_tag[1:0], 1'(s)};
       beat_pick[s] = !beat_empty[s] && beat_index[s] >= pick_from && (!pick_exact || beat_index[s] == pick_from);

@@ -1,6 +1,6 @@
 # Each group of top logic is fenced in a region across the band, centred where its wires meet. Other cells and
 # later repair buffers stay outside a fence, so each is sized to take its cells at 30% density, well below the
-# placement density.
+# placement density, and is at least 30 um wide: the wire buffers of the long bus nets join a stage's fence later.
 # The flow sources this file inside a procedure, so the names that place_in_band reads are declared global.
 global block core band_bottom
 set block [ord::get_db_block]
@@ -22,7 +22,7 @@ proc place_in_band {name centre insts} {
   foreach inst $insts {
     set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
-  set half_width [expr {max($area / (0.6 * ([$core yMax] - $band_bottom)), [ord::microns_to_dbu 5])}]
+  set half_width [expr {max($area / (0.6 * ([$core yMax] - $band_bottom)), [ord::microns_to_dbu 15])}]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set left [expr {max([$core xMin] + int(($centre - $half_width - [$core xMin]) / $site) * $site, [$core xMin])}]
   set right [expr {min([$core xMin] + int(($centre + $half_width - [$core xMin]) / $site) * $site, [$core xMax])}]
@@ -74,8 +74,12 @@ foreach inst [$block getInsts] {
     } else {
       lappend centre $inst
     }
-  } elseif {[regexp {^(u_insert_engine|u_bist_controller|u_reset_pipe_root|u_clock_mux_[0-3])/} $name]} {
+  } elseif {[regexp {^(u_insert_engine|u_bist_controller|u_reset_pipe_root|u_reset_pipe_[12]|u_clock_mux_[0-3])/} $name]} {
     lappend centre $inst
+  } elseif {[string match u_reset_pipe_0/* $name]} {
+    lappend west_stage $inst
+  } elseif {[string match u_reset_pipe_3/* $name]} {
+    lappend east_stage $inst
   }
 }
 # The load-enable gate in front of each stage register stands beside it.
@@ -94,10 +98,12 @@ foreach stage {west_stage east_stage} {
     }
   }
 }
-set west_boundary [expr {([[partition_box 1] xMax] + [[partition_box 2] xMin]) / 2}]
-set east_boundary [expr {([[partition_box 5] xMax] + [[partition_box 6] xMin]) / 2}]
-place_in_band west_stage $west_boundary $west_stage
-place_in_band east_stage $east_boundary $east_stage
+# A stage serves only its own pair, so it stands over the channel in the middle of that pair, with the pair's reset
+# stage: the wire from the root is register to register, and the partition pins are at most about 60 um away.
+set west_middle [expr {([[partition_box 0] xMax] + [[partition_box 1] xMin]) / 2}]
+set east_middle [expr {([[partition_box 6] xMax] + [[partition_box 7] xMin]) / 2}]
+place_in_band west_stage $west_middle $west_stage
+place_in_band east_stage $east_middle $east_stage
 
 # CENTRE
 # The engine, BIST controller, issuer and bus root sit at the middle of the band, next to the clock root.
