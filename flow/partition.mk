@@ -12,8 +12,8 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(PARTITION_RTL))" \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-timing partition-check \
-  partition-check-bad partition-abstract
+.PHONY: partition partition-synth partition-floorplan partition-gpl partition-place partition-timing partition-check \
+  partition-check-bad partition-cts partition-route partition-final partition-abstract partition-picture
 
 # SYNTHESIS
 partition-synth:
@@ -36,7 +36,8 @@ partition-floorplan: partition-synth
 # GLOBAL PLACEMENT (CI)
 partition-gpl: partition-floorplan
 	$(STAMP) $(PARTITION_BUILD)/gpl.stamp -o $(PARTITION_RESULTS)/3_3_place_gp.odb -s '$(PARTITION_ORFS)' \
-	  $(PARTITION_BUILD)/floorplan.stamp flow/lookup_partition/pins.tcl flow/lookup_partition/connect_supplies.tcl -- \
+	  $(PARTITION_BUILD)/floorplan.stamp flow/lookup_partition/pins.tcl flow/lookup_partition/connect_supplies.tcl \
+	  flow/common/scan_stitch.tcl -- \
 	  $(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_func \
 	  CHECK_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc CHECK_ENDPOINTS=1
@@ -50,15 +51,63 @@ partition-gpl: partition-floorplan
 partition-place: partition-floorplan
 	$(STAMP) $(PARTITION_BUILD)/place.stamp -o $(PARTITION_RESULTS)/3_place.odb -s '$(PARTITION_ORFS)' \
 	  $(PARTITION_BUILD)/floorplan.stamp flow/lookup_partition/pins.tcl flow/lookup_partition/connect_supplies.tcl \
-	  flow/lookup_partition/place_repair.tcl -- \
+	  flow/common/scan_stitch.tcl flow/lookup_partition/place_repair.tcl -- \
 	  $(PARTITION_ORFS) do-place
 	cp $(PARTITION_RESULTS)/3_place.odb $(PARTITION_BUILD)/placed.odb
+	cp $(PARTITION_WORK)/reports/asap7/lookup_partition/base/scan_stitch.rpt $(PARTITION_BUILD)/scan_stitch.rpt
 	$(MAKE) --no-print-directory partition-timing
 
+# TIMING BY STAGE
+# One corner a session, as at sign-off. A stage is placed (ideal clocks), cts or final (extracted parasitics).
+PARTITION_STAGE ?= placed
+PARTITION_TIMING_CORNERS ?= slow
+
 partition-timing:
-	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
-	  TIMING_ODB=$(CURDIR)/$(PARTITION_BUILD)/placed.odb TIMING_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc \
-	  TIMING_REPORT=$(CURDIR)/$(PARTITION_BUILD)/reports/placed_timing_slow.rpt
+	for corner in $(PARTITION_TIMING_CORNERS); do \
+	  $(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=report_timing_$(PARTITION_STAGE)_$$corner TIMING_STAGE=$(PARTITION_STAGE) TIMING_CORNER=$$corner \
+	    TIMING_ODB=$(CURDIR)/$(PARTITION_BUILD)/$(PARTITION_STAGE).odb TIMING_SPEF=$(CURDIR)/$(PARTITION_BUILD)/final.spef \
+	    TIMING_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc \
+	    TIMING_REPORT=$(CURDIR)/$(PARTITION_BUILD)/reports/$(PARTITION_STAGE)_timing_$$corner.rpt || exit 1; \
+	done
+
+# CLOCK TREE
+partition-cts: partition-place
+	$(STAMP) $(PARTITION_BUILD)/cts.stamp -o $(PARTITION_RESULTS)/4_cts.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/place.stamp flow/lookup_partition/cts_prepare.tcl flow/lookup_partition/cts_repair.tcl -- \
+	  $(PARTITION_ORFS) do-cts
+	cp $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_BUILD)/cts.odb
+	$(MAKE) --no-print-directory partition-timing PARTITION_STAGE=cts PARTITION_TIMING_CORNERS="slow fast typical"
+
+# ROUTING
+# Detailed routing may take eight threads while the machine is lightly loaded.
+PARTITION_ROUTE_CORES ?= $(shell awk '{print ($$1 < 6) ? 8 : 4}' /proc/loadavg)
+
+partition-route: partition-cts
+	$(STAMP) $(PARTITION_BUILD)/grt.stamp -o $(PARTITION_RESULTS)/5_1_grt.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/cts.stamp -- \
+	  $(PARTITION_ORFS) do-5_1_grt
+	$(STAMP) $(PARTITION_BUILD)/route.stamp -o $(PARTITION_RESULTS)/5_route.odb -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/grt.stamp -- \
+	  $(PARTITION_ORFS) NUM_CORES=$(PARTITION_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE, GDS AND NETLIST
+partition-final: partition-route
+	$(STAMP) $(PARTITION_BUILD)/final.stamp -o $(PARTITION_RESULTS)/6_final.gds -s '$(PARTITION_ORFS)' \
+	  $(PARTITION_BUILD)/route.stamp flow/lookup_partition/final_report.tcl -- \
+	  $(PARTITION_ORFS) do-finish do-gds
+	for file in odb gds spef v def; do cp $(PARTITION_RESULTS)/6_final.$$file $(PARTITION_BUILD)/final.$$file; done
+	$(MAKE) --no-print-directory partition-timing PARTITION_STAGE=final PARTITION_TIMING_CORNERS="slow fast typical"
+
+# SCAN SHIFT ON THE FINAL NETLIST
+partition-scan-check: partition-final
+	scripts/scan_shift_sim.sh $(PARTITION_BUILD)/final.v $(PARTITION_BUILD)/scan_stitch.rpt
+
+# LAYOUT PICTURE
+partition-picture: partition-final
+	klayout -zz -r scripts/layout_picture.py -rd input=$(PARTITION_BUILD)/final.def -rd output=runs/lookup_partition.png \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  -rd height=600
 
 # FLOORPLAN AND SCAN TARGETS
 PARTITION_CHECK_ODB ?= $(PARTITION_BUILD)/placed.odb
@@ -83,11 +132,16 @@ partition-check-bad:
 
 # ABSTRACT
 # One corner a session: with both loaded, the fast view gets the slow clock-to-output.
-partition-abstract: partition-place
+partition-abstract: partition-final
 	mkdir -p $(PARTITION_BUILD)/views
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lookup_partition/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CURDIR)/$(PARTITION_BUILD)/placed.odb \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(CURDIR)/$(PARTITION_BUILD)/final.odb \
+	    ABSTRACT_SPEF=$(CURDIR)/$(PARTITION_BUILD)/final.spef \
 	    ABSTRACT_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc VIEWS_DIR=$(CURDIR)/$(PARTITION_BUILD)/views \
 	    || exit 1; \
 	done
+	cp $(PARTITION_BUILD)/final.gds $(PARTITION_BUILD)/views/lookup_partition.gds
+
+# GDS AND VIEWS
+partition: partition-abstract

@@ -18,6 +18,13 @@ sdc = ["constraints/lookup_partition.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
+# POWER
+# The full-rate workload reads every SRAM each cycle. The supply is fed at the partition's pins, its M6 straps,
+# which the top's M7 straps cross.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 3.0
+
 # PORT BUDGETS
 # Derived from the top's budgets in the specification, section "Port budgets of the partition".
 [[timing.port]]

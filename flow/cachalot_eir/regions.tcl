@@ -98,12 +98,11 @@ foreach stage {west_stage east_stage} {
     }
   }
 }
-# A stage serves only its own pair, so it stands over the channel in the middle of that pair, with the pair's reset
-# stage: the wire from the root is register to register, and the partition pins are at most about 60 um away.
-set west_middle [expr {([[partition_box 0] xMax] + [[partition_box 1] xMin]) / 2}]
-set east_middle [expr {([[partition_box 6] xMax] + [[partition_box 7] xMin]) / 2}]
-place_in_band west_stage $west_middle $west_stage
-place_in_band east_stage $east_middle $east_stage
+# Each stage stands at its pair boundary, with the outer pair's reset stage.
+set west_boundary [expr {([[partition_box 1] xMax] + [[partition_box 2] xMin]) / 2}]
+set east_boundary [expr {([[partition_box 5] xMax] + [[partition_box 6] xMin]) / 2}]
+place_in_band west_stage $west_boundary $west_stage
+place_in_band east_stage $east_boundary $east_stage
 
 # CENTRE
 # The engine, BIST controller, issuer and bus root sit at the middle of the band, next to the clock root.

@@ -7,7 +7,7 @@ read_db $::env(ABSTRACT_ODB)
 
 # CONSTRAINTS
 # write_timing_model counts the clock port's driving cell into every arc, so the view is written from the
-# functional SDC without its set_driving_cell line.
+# functional SDC without its set_driving_cell line. With the tree built, the clock is propagated.
 set source [open $::env(ABSTRACT_SDC)]
 set lines [split [read $source] "\n"]
 close $source
@@ -15,11 +15,18 @@ set sdc $::env(VIEWS_DIR)/lookup_partition_$corner.sdc
 set target [open $sdc w]
 puts $target [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] "\n"]
 close $target
+set ::clock_tree_built [info exists ::env(ABSTRACT_SPEF)]
 read_sdc $sdc
 
-# VIEWS
+# PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lookup_partition_$corner $::env(VIEWS_DIR)/lookup_partition_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/lookup_partition.lef

@@ -18,6 +18,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
@@ -41,13 +42,27 @@ export POST_PDN_TCL = $(PARTITION_FLOW)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_FLOW)/connect_supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(PARTITION_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/place_repair.tcl
 
+# CLOCK TREE AND TIMING REPAIR
+# The port budgets follow the tree, so timing is repaired in POST_CTS_TCL after the SDC is read again. Hold keeps a
+# margin for the flat timing of the whole block.
+export PRE_CTS_TCL = $(PARTITION_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(PARTITION_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC_FILE = $(PARTITION_FLOW)/flow.sdc
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(PARTITION_FLOW)/final_report.tcl

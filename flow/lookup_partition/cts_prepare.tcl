@@ -1,0 +1,21 @@
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# TREE CELLS
+# With BUFx24 alone the tree reached 350 ps at SS. Moderate SLVT buffers in clusters of 30 took it to 271 ps before
+# repair. The flow reads these variables after this hook.
+set ::env(CTS_BUF_LIST) "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+set ::env(CTS_CLUSTER_SIZE) 30
+# The tree's root nets would get double spacing. Each of the 64 clock gates starts such a net, and global routing
+# overflowed around them, so the tree is built without the rule.
+set_cts_config -apply_ndr none
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. Their clock
+# pins leave the clock net here and join the register tree once it is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    [$inst findITerm clk] disconnect
+  }
+}
