@@ -299,6 +299,7 @@ module cachalot_eir
   maint_bus u_maint_bus (
     .pair_clk(pair_clk),
     .pair_rst_n(pair_rst_n),
+    .test_mode(test_mode),
     .src_valid(src_valid),
     .src_ready(src_ready),
     .src_cmd(src_cmd),

@@ -4,6 +4,7 @@ module maint_bus
 (
   input  logic [3:0] pair_clk,             // the issuer and both root registers on pair 1's clock
   input  logic [3:0] pair_rst_n,
+  input  logic test_mode,                 // for the checks only: scan data shifts through the response registers
 
   // SOURCES
   input  logic [2:0] src_valid,            // 0 engine, 1 control registers, 2 BIST
@@ -347,7 +348,7 @@ module maint_bus
 
   // CHECKS
   always_ff @(posedge pair_clk[1]) begin
-    if (pair_rst_n[1]) begin
+    if (pair_rst_n[1] && !test_mode) begin
       assert (!(grant_valid && issue_read && issue_cmd.broadcast));
       assert ((mnt_rsp_valid & (mnt_rsp_valid - 8'd1)) == 8'd0);
       for (int k = 0; k < PIPES; k++) begin
