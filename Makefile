@@ -23,8 +23,14 @@ SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES = $(shell echo $$(( $(CORES) > 8 ? $(CORES) - 4 : 4 )))
 PARTITION_PLACED_VIEWS = build/lookup_partition/views_placed
 
+# The two run as separate processes rather than under make -j, whose job server would reach the flow's own make and
+# run its synthesis steps out of order.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-function & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; function=$$?; \
+	echo "ci: function checks exit $$function, flow exit $$flow"; \
+	test $$function -eq 0 && test $$flow -eq 0
 
 ci-function:
 	signoff run signoff/lookup_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/lookup_partition

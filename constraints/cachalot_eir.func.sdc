@@ -46,11 +46,12 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Nothing samples the scan pins in the functional mode, and their wires run the length of the block to the west
-# edge, so each scan path has two core periods and keeps its hold check at the launching edge.
-set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
-set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]
+# edge, so each scan path has four core periods, about the 4 ns shift period that times them in the shift mode, and
+# keeps its hold check at the launching edge.
+set_multicycle_path -setup 4 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 3 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
 
 # RESETS
 set_input_delay {*}$core 0 [get_ports rst_n]

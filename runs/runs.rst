@@ -54,3 +54,66 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - not run
      - see the record
      - see the record
+   * - Partition clock tree 1
+     - clock tree
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - not run
+     - see the record
+     - see the record
+   * - Partition routing 1
+     - GDS
+     - -41.7
+     - -1,040.6
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 24,216
+     - see the record
+   * - Partition sign-off 1
+     - whole sign-off run, FAIL
+     - -41.7
+     - -1,087
+     - -189.7 (shift, SS)
+     - 0
+     - 0 (13,019 stock markers)
+     - 24,216
+     - see the record
+   * - Top placement 1
+     - detailed placement
+     - -146.8
+     - -31,600
+     - not timed
+     - not run
+     - not run
+     - 24,089
+     - see the record
+   * - Top placement 3
+     - detailed placement
+     - -227.7
+     - -5,560
+     - not timed
+     - not run
+     - not run
+     - 28,421
+     - see the record
+   * - Top placement 5
+     - detailed placement
+     - -189.7
+     - -3,556
+     - not timed
+     - not run
+     - not run
+     - 26,339
+     - see the record
+   * - Top placement 8
+     - detailed placement
+     - -18.2
+     - -355
+     - not timed
+     - not run
+     - not run
+     - 24,636
+     - see the record

@@ -48,6 +48,9 @@ export PLACE_DENSITY = 0.55
 # The partitions leave only M7 over most of the block, so the placer's congestion model overflows wherever a net's
 # box crosses them and the routability mode diverges. The band's routing is judged at global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The timing-driven mode buffers long nets during global placement, and those buffers join no fence, so they stood
+# over the partitions and the repair after it started from paths of 4 ns. Repair waits for the fences instead.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4

@@ -7,7 +7,7 @@ rewrite profile table, and answers every request at a fixed latency of four cycl
 under a band of top logic (`cachalot_eir`) that holds the insertion engine, the maintenance bus, memory BIST and the
 register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and staggered shift clocks.
 
-![placed partition](runs/lookup_partition.png)
+![routed partition](runs/lookup_partition.png)
 
 The design is **not signed off**. The table gives each target against the latest measured figure and the run that
 gave it.
@@ -16,21 +16,24 @@ gave it.
 |---|---|---|---|
 | lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | testbench, workload run |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
-| partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 21,582 synthesized at depth 64 | partition placement 3 |
-| setup at SS, partition | no negative slack | +44.9 ps after placement, ideal clocks | partition placement 3 |
-| partition utilization | 54% routed | 51% placed, 53.4% projected | partition placement 3 |
-| SLVT share | at most 25% of cells | 22.0% in the partition | partition placement 3 |
-| setup at SS, top | no negative slack | open | top placement |
-| hold at SS and FF | no negative slack | not yet timed (no clock tree) | |
-| functional insertion delay | at most 595 ps | not yet built | |
-| hold buffers | under 10% of cell area | not yet built | |
-| static IR drop | 3% at 1.25 x power (1.8% top, 0.6% partition) | not yet run | |
-| scan chains | 34, within 5% at each level | 4 x 1,183 (partition), 1,895 and 1,896 (top) | scan stitch 1 |
-| BIST on the final netlist | passes | not yet run on a final netlist | |
-| line and branch coverage | at least 90% | passes | sign-off coverage check |
+| partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 21,582 synthesized at depth 64, 24,216 routed | partition placement 3, partition sign-off 1 |
+| setup at SS, partition | no negative slack | -41.7 ps, 72 endpoints (extracted) | partition sign-off 1 |
+| hold at SS and FF, partition | no negative slack | func +23.5 ps SS, +2.7 ps FF; shift -189.7 ps SS on the four `scan_in` paths | partition sign-off 1 |
+| setup at SS, top | no negative slack | -18.2 ps after placement, ideal clocks | top placement 8 |
+| partition insertion delay | at most 230 ps of the 595 ps | 240 to 300 ps at SS | partition routing 1 |
+| functional insertion delay, whole block | at most 595 ps | not measured (no top clock tree) | |
+| partition utilization | 54% routed | 52.8% routed | partition sign-off 1 |
+| SLVT share | at most 25% of cells | 22.4% (partition, routed), 19.4% (top, placed) | partition sign-off 1, top placement 8 |
+| hold buffers | under 10% of cell area | 4.0% (partition) | partition routing 1 |
+| static IR drop, partition | 0.6% at simulated power | 1.10% VDD, 0.95% VSS (estimate: typical-only SRAM view) | partition sign-off 1 |
+| static IR drop, top | 1.8% at simulated power | not yet run | |
+| DRC, LVS, routing, partition | clean | 0 violations, LVS passes | partition sign-off 1 |
+| scan chains | 34, within 5% at each level | 4 x 1,183 (partition, 0.08%), 1,895 and 1,896 (top, on a copy) | partition clock tree 1, scan stitch 1 |
+| BIST on the final netlist | passes | passes in gate-level simulation of the routed partition under the top's RTL | partition sign-off 1 (gatesim, bist run) |
+| line and branch coverage | at least 90% | 100% (partition), passes at the top | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% and 85%, partition 96.7% and 95% | sign-off mutant check |
 
-What is open is listed in `signoff/pending` once a whole sign-off run has been made. Run records are in `runs/`, with
+What is open at the partition level is listed in `signoff/pending`, with its figure. The top has not been routed or run through a whole sign-off yet. Run records are in `runs/`, with
 the table of runs in `runs/runs.rst`.
 
 ## Tools
