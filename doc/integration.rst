@@ -179,4 +179,6 @@ reset left inconsistent, and the results of that pipe are not reliable until ste
 After a register-port reset alone, the tables are intact. A write whose acknowledge was lost may or may not have been
 executed, so software writes it again.
 
-After using the shift mode, assert both resets and repeat the whole bring-up.
+After using the shift mode, assert both resets and give a few capture clocks (``scan_en`` low) while ``test_mode`` is
+still high, so that the reset reaches every register on the shift clocks. Leave test mode with the core in reset, then
+repeat the whole bring-up. Shift leaves scan data in every functional register, including the issuer's credit counts.

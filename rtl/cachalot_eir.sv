@@ -239,6 +239,7 @@ module cachalot_eir
   insert_engine u_insert_engine (
     .clk(pair_clk[1]),
     .rst_n(pair_rst_n[1]),
+    .test_mode(test_mode),
     .cmd_start(engine_start),
     .cmd_op(engine_op),
     .cmd_pipe(engine_pipe),

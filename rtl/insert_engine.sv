@@ -4,6 +4,7 @@ module insert_engine
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,                 // for the checks only: scan data shifts through the credit registers
 
   // COMMAND
   input  logic cmd_start,
@@ -635,7 +636,7 @@ module insert_engine
   // CHECKS
   // Four commands can wait at the partition and one more in the issuer's holding register.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (outstanding <= 3'(QUEUE_DEPTH + 1));
       assert ((src_credit & ~(8'd1 << pipe)) == 8'd0);
       assert (!(cmd_start && busy));

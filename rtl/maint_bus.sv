@@ -4,7 +4,7 @@ module maint_bus
 (
   input  logic [3:0] pair_clk,             // the issuer and both root registers on pair 1's clock
   input  logic [3:0] pair_rst_n,
-  input  logic test_mode,                 // for the checks only: scan data shifts through the response registers
+  input  logic test_mode,                 // for the checks only: scan data shifts through the partitions' response registers
 
   // SOURCES
   input  logic [2:0] src_valid,            // 0 engine, 1 control registers, 2 BIST
@@ -163,7 +163,7 @@ module maint_bus
     assign bist_credit[k] = to_bist;
 
     always_ff @(posedge pair_clk[1]) begin
-      if (pair_rst_n[1]) begin
+      if (pair_rst_n[1] && !test_mode) begin
         assert (count <= 3'(QUEUE_DEPTH));
       end
     end

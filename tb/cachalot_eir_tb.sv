@@ -1852,7 +1852,15 @@ module cachalot_eir_tb;
     run_scan_clocks(300);
     scan_in = '0;
     #10.0;
+
+    // Shift leaves scan data in the functional registers, so the resets are applied with a few capture clocks while
+    // still in test mode, and test mode ends with the core in reset.
     scan_en = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #10.0;
+    run_scan_clocks(12);
+    #10.0;
     test_mode = 1'b0;
 
     // functional again after both resets
