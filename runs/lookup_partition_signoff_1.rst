@@ -107,3 +107,12 @@ key                                           reason (short)
 ``lookup_partition:gatesim:final/test=shift`` the top's one-beat check fires while partition 0 shifts
 ``lookup_partition:record``                   no row in runs/signoff.csv yet
 ============================================= ================================================================
+
+After the run
+-------------
+
+The gate-level shift run failed on the routed partition because the top's protocol assertions saw scan data in the
+partitions' response and credit registers, first while shifting and then in the cycles after test mode ended. The
+assertions now hold only with ``test_mode`` low, and the shift run leaves test mode with both resets applied through
+a few capture clocks. ``signoff run signoff/lookup_partition.toml --only bench,gatesim`` then passed all 22 gate-level
+items, and the pending row was removed. The other figures above are from the whole run and were not repeated.
