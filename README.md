@@ -33,8 +33,8 @@ gave it.
 | line and branch coverage | at least 90% | 100% (partition), passes at the top | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% and 85%, partition 96.7% and 95% | sign-off mutant check |
 
-What is open at the partition level is listed in `signoff/pending`, with its figure. The top has not been routed or run through a whole sign-off yet. Run records are in `runs/`, with
-the table of runs in `runs/runs.rst`.
+What is open at the partition level is listed in `signoff/pending`, with its figure. The top has not been routed or
+run through a whole sign-off yet. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 ## Tools
 
@@ -49,8 +49,9 @@ the protocol models (`make model`, outside CI).
 
 This runs the sign-off checks of the function at both levels (lock, design, bench, and at the top coverage and
 mutants), the partition flow through global placement with its floorplan and scan check (and that check failing on a
-bad database), and `signoff run --early` on the placed partition and on the synthesized top. CI calls it from
-`.ci/run`.
+bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
+there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean run took about 16 minutes on this machine.
 
 ## Layout
 
