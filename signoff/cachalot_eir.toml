@@ -53,6 +53,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the database after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit registers by byte, so the two low address bits select nothing"
+
+# CROSSINGS
+# The scan outputs are timed against clk in the functional mode, where they carry no data. A chain that ends on a
+# register-port flop therefore shows a crossing to them, which comes first here.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_bridge.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries no data in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset pin asserts asynchronously and is released through a two-flop synchroniser in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.req_level", "u_reg_bridge.ack_level"]
+reason = "the four-phase handshake's request and acknowledge levels, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_write", "u_reg_bridge.hold_wdata", "u_reg_bridge.hold_rdata"]
+reason = "held stable while the request or acknowledge level stands, and captured on that level's synchronised edge"
 
 [[allow]]
 what = "latch"
