@@ -58,6 +58,12 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port addresses 32-bit registers by byte, so the two low address bits select nothing"
 
+# SYNTHESIS
+# Every state that after_write takes (drain, walk start, walk read) is odd, so synthesis ties its bit 0 to 1.
+[[retimed]]
+registers = ["u_insert_engine.after_write"]
+reason = "synthesis replaces after_write's bit 0, which every assignment sets to 1, by a constant"
+
 # CROSSINGS
 # The scan outputs are timed against clk in the functional mode, where they carry no data. A chain that ends on a
 # register-port flop therefore shows a crossing to them, which comes first here.
