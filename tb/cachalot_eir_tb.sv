@@ -1847,6 +1847,10 @@ module cachalot_eir_tb;
     scan_clk2 = 1'b0;
     scan_clk3 = 1'b0;
     scan_in = '0;
+
+    // The design's assertions hold in the functional mode. In a gate-level run of the top, shift moves scan data
+    // into the maintenance bus registers that feed the partitions' models, so they stay off until both resets.
+    $assertoff;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #10.0;
@@ -1874,6 +1878,7 @@ module cachalot_eir_tb;
     run_scan_clocks(12);
     #10.0;
     test_mode = 1'b0;
+    $asserton;
 
     // functional again after both resets
     start_run();
