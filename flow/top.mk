@@ -15,8 +15,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(TOP_RTL))" PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-.PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-route top-final top-views \
-  top-picture
+.PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-route top-final top-eco \
+  top-eco-run top-views top-picture
 
 # SYNTHESIS
 top-synth:
@@ -29,7 +29,7 @@ top-synth:
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 top-floorplan: top-synth
 	$(TOP_STAMP) $(TOP_BUILD)/floorplan.stamp -o $(TOP_RESULTS)/2_floorplan.odb -s '$(TOP_ORFS)' $(TOP_RESULTS)/1_2_yosys.v \
-	  $(TOP_VIEW_FILES) flow/cachalot_eir/config.mk $(TOP_SDC) $(addprefix flow/cachalot_eir/,outline.tcl floorplan.tcl pdn.tcl) \
+	  $(TOP_VIEW_FILES) flow/cachalot_eir/config.mk $(TOP_SDC) $(addprefix flow/cachalot_eir/,outline.tcl floorplan.tcl pdn.tcl upper_grid.tcl) \
 	  flow/lookup_partition/scan_swap.tcl -- \
 	  $(TOP_ORFS) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
@@ -84,6 +84,33 @@ top-final: top-route
 	  $(TOP_ORFS) do-finish do-gds
 	for file in odb gds spef v def; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
+
+# ECO ON THE ROUTED DATABASE
+# Two rounds, one a mode, each repairing on extracted wires and rerouting the nets that it changed: the functional
+# round also splits long clock leaves, and the shift round mends the scan paths. The grid stage then builds M8 and
+# M9 again from the grid file, which a database routed before that file changed needs. The final report and GDS
+# are written from that database in the flow variant eco.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
+
+top-eco: top-final
+	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
+	  $(addprefix flow/cachalot_eir/,eco.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) -- \
+	  $(MAKE) --no-print-directory top-eco-run
+	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
+	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
+
+top-eco-run:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func \
+	  ECO_MODE=func ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_func.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
+	  ECO_MODE=shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # VIEWS
 # One corner a session: with both loaded, the fast view gets the slow clock-to-output.

@@ -23,13 +23,13 @@ for {set i 0} {25.0 + $pitch * $i + $pad / 2 <= [$core xMax] / double($micron)} 
 }
 
 # STRAPS UNDER EACH PAD
-# Up to five points 3.6 um apart along the strap, as far as it runs under the pad, since M9 is thin and one point
+# Up to five points 3.6 um apart along every strap of the bump's net under its pad, since M9 is thin and one point
 # a bump overstates the pad's resistance.
 set points {VDD {} VSS {}}
 set missing 0
 foreach bump $bumps {
   lassign $bump net x y
-  set found ""
+  set straps {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
@@ -37,26 +37,28 @@ foreach bump $bumps {
       }
       set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
       if {abs($centre - $x) < $pad / 2} {
-        set found [list $centre [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+        lappend straps [list $centre [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
       }
     }
   }
-  if {$found eq ""} {
+  if {$straps eq ""} {
     puts [format "FAIL bumps: no M9 strap of %s under the bump at (%.1f, %.1f) um" $net $x $y]
     incr missing
     continue
   }
-  lassign $found centre bottom top
   set under 0
-  foreach step {-7.2 -3.6 0 3.6 7.2} {
-    set point [expr {$y + $step}]
-    if {$point >= $bottom && $point <= $top} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point]
-      incr under
+  foreach strap [lsort -unique -real -index 0 $straps] {
+    lassign $strap centre bottom top
+    foreach step {-7.2 -3.6 0 3.6 7.2} {
+      set point [expr {$y + $step}]
+      if {$point >= $bottom && $point <= $top} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $centre $point]
+        incr under
+      }
     }
   }
   if {!$under} {
-    puts [format "FAIL bumps: the M9 strap of %s at x %.3f um ends short of the bump at (%.1f, %.1f) um" $net $centre $x $y]
+    puts [format "FAIL bumps: the M9 straps of %s end short of the bump at (%.1f, %.1f) um" $net $x $y]
     incr missing
   }
 }

@@ -5,26 +5,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BAND AND CHANNELS
-# Rails and the M5 and M6 straps feed the top's own cells, and M7 runs over the whole block. The bumps stand on a
-# 50 um grid with VDD and VSS alternating, at x = 25 + 50i and y = 15 + 50j. Every bump column and row carries a VDD
-# and a VSS strap 5.6 um apart on M9 and M8, both under the bump's 16 um pad, so each bump lands on a strap of its
-# own net.
+# Rails and the M5 and M6 straps feed the top's own cells. The bumps stand on a 50 um grid with VDD and VSS
+# alternating, at x = 25 + 50i and y = 15 + 50j.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 50 -offset 11.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.0 -pitch 50 -offset 21.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# Vias between M6 and M7, and between M8 and M9, keep a wider cut pitch than pdngen's default to meet the via
-# spacing rules.
+# Vias between M6 and M7 keep a wider cut pitch than pdngen's default to meet the via spacing rules.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+set grid top
+source $::env(TOP_FLOW)/upper_grid.tcl
 
 # PARTITIONS
 # Each partition's M6 straps are its supply pins, joined by the M7 straps that cross them.

@@ -1,0 +1,189 @@
+# DESIGN AND PARASITICS
+# One round repairs one mode. The functional round starts from the flow's SPEF; the shift round extracts the
+# functional round's routed database first, since its repaired nets have no parasitics in that file.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/cachalot_eir.$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/final_rc.tcl
+if {$mode eq "func"} {
+  set spef $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_0_eco_$mode.spef
+  write_spef $spef
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set changed {}
+
+# LONG CLOCK LEAVES
+# The tree builder clustered a few leaves along the band, up to 190 um wide. Once routed, their far registers saw
+# clock slews of 150 to 370 ps. Such a net is cut by position into parts of at most 50 um, and each part gets a copy
+# of the net's buffer at its centre.
+set micron [$block getDbUnitsPerMicron]
+set span_limit [expr {60 * $micron}]
+set part_width [expr {50 * $micron}]
+set split 0
+foreach net [$block getNets] {
+  if {$mode ne "func" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set left [lindex $sinks 0 0]
+  set span [expr {[lindex $sinks end 0] - $left}]
+  if {$span <= $span_limit} {
+    continue
+  }
+  set parts [expr {int(ceil(double($span) / $part_width))}]
+  set groups {}
+  foreach sink $sinks {
+    set part [expr {min($parts - 1, ([lindex $sink 0] - $left) * $parts / ($span + 1))}]
+    dict lappend groups $part $sink
+  }
+
+  # the part nearest the buffer keeps it
+  lassign [$driver getLocation] driver_x driver_y
+  set kept -1
+  set nearest ""
+  dict for {part members} $groups {
+    set distance [expr {abs(([lindex $members 0 0] + [lindex $members end 0]) / 2 - $driver_x)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set kept $part
+    }
+  }
+  set input [[$driver findITerm A] getNet]
+  dict set changed [$net getName] $net
+  dict set changed [$input getName] $input
+  dict for {part members} $groups {
+    if {$part == $kept} {
+      continue
+    }
+    set name [$driver getName]_part$part
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 0]
+      incr y_sum [lindex $member 1]
+    }
+    $copy setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part_net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    dict set changed [$part_net getName] $part_net
+    incr split
+  }
+}
+utl::info FLW 962 "$split clock buffer copies on long leaves"
+global_connect
+
+# REPAIR
+# The flow's cells only, as in its own repair steps, and the lockup latches keep their DLLx1. In the shift round
+# the delay cells are free as well: the scan inputs need up to half a nanosecond at the fast corner, since the
+# shift clocks reach the registers that long after the pins that time them.
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/global_route.tcl
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+} else {
+  unset_dont_use {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+  repair_timing -setup -setup_margin 15
+  repair_timing -hold -hold_margin 10
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# LEGALIZING
+# Only new and resized cells move, so that the untouched cells keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# CHANGED NETS
+# Every net on a new, moved or resized cell loses its wires, so that the router connects its pins afresh.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 961 "[dict size $changed] nets rerouted after the $mode repair"
+global_connect
+global_route -end_incremental
+
+# ROUTING
+# Access points for every pin, not only for those on the changed nets: the first functional round stopped in the
+# router's third pass (DRT-1231) on an untouched scan enable pin beside a moved cell.
+set_thread_count $::env(ECO_ROUTE_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
+detailed_route -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
