@@ -132,7 +132,8 @@ Power
 =====
 
 - One supply, VDD and VSS, with no power gating. The block expects bumps on a 50 um grid over its whole area, VDD and
-  VSS alternating, which land on its M8 and M9 straps (about 70 bump sites, estimate).
+  VSS alternating, which land on its M8 and M9 straps (76 bump sites). The straps are 1.6 um wide and alternate
+  every 2.7 um, so a 16 um pad covers about three straps of its net.
 - The block routes signals up to M7 and power on M7 to M9. Its M8 and M9 carry the bump straps, so chip signals do
   not cross it. Inside, the top's M7 straps join each partition's M6 supply straps.
 - The static IR drop inside the block, from the bumps to the cells, is held to 2.4% at the simulated power, 1.8% in

@@ -811,8 +811,11 @@ Power
 =====
 
 Partitions have M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps that are the
-partition's supply pins. The top adds M7 straps over the whole block and M8 and M9 straps under bumps on a 50 um grid,
-VDD and VSS alternating. The bumps are the power sources of the top's IR analysis.
+partition's supply pins. The top adds M7 straps over the whole block, and bumps on a 50 um grid, VDD and VSS
+alternating. M8 and M9 carry no signal, so they are covered by VDD and VSS straps of 1.6 um that alternate every
+2.7 um, and a bump's 16 um pad lands on about three straps of its net. The bumps are the power sources of the top's IR
+analysis. M8's maximum width of 2.0 um rules out a few wide straps. With one strap of each net every 50 um, the M8
+straps beside a bump carried up to 12 mA and the top's drop was 4.6% (record "Top sign-off 1").
 
 Static IR drop is limited to 3% per rail at 1.25 times the power of each workload. Drop scales with current, so at the
 simulated power the limit is 3 / 1.25 = 2.4%. The drops of the two levels add, so we share it out as 1.8% for the top
