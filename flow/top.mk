@@ -86,10 +86,9 @@ top-final: top-route
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
 # ECO ON THE ROUTED DATABASE
-# Two rounds, one a mode, each repairing on extracted wires and rerouting the nets that it changed: the functional
-# round also splits long clock leaves, and the shift round mends the scan paths. The grid stage then builds M8 and
-# M9 again from the grid file, which a database routed before that file changed needs. The final report and GDS
-# are written from that database in the flow variant eco.
+# The repair stage splits long clock leaves and repairs slew, setup and hold on the extracted wires, then routes the
+# design again. The grid stage builds M8 and M9 again from the grid file, which a database routed before that file
+# changed needs. The final report and GDS are written from that database in the flow variant eco.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
 
 top-eco: top-final
@@ -102,14 +101,11 @@ top-eco: top-final
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_func \
-	  ECO_MODE=func ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_func.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
-	  ECO_MODE=shift ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_func.odb \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # VIEWS

@@ -1,24 +1,14 @@
 # DESIGN AND PARASITICS
-# One round repairs one mode. The functional round starts from the flow's SPEF; the shift round extracts the
-# functional round's routed database first, since its repaired nets have no parasitics in that file.
+# The routed database with its extracted wires at both corners, in the functional mode.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
-set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/cachalot_eir.$mode.sdc
+source $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
-if {$mode eq "func"} {
-  set spef $::env(ECO_SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco_$mode.spef
-  write_spef $spef
-}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -39,7 +29,7 @@ set span_limit [expr {60 * $micron}]
 set part_width [expr {50 * $micron}]
 set split 0
 foreach net [$block getNets] {
-  if {$mode ne "func" || [$net getSigType] ne "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver "NULL"
@@ -113,23 +103,15 @@ utl::info FLW 962 "$split clock buffer copies on long leaves"
 global_connect
 
 # REPAIR
-# The flow's cells only, as in its own repair steps, and the lockup latches keep their DLLx1. In the shift round
-# the delay cells are free as well: the scan inputs need up to half a nanosecond at the fast corner, since the
-# shift clocks reach the registers that long after the pins that time them.
+# The flow's cells only, as in its own repair steps, and the lockup latches keep their DLLx1.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/global_route.tcl
 global_route -start_incremental
-if {$mode eq "func"} {
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin 15 -repair_tns 100
-  repair_timing -hold -hold_margin 8
-} else {
-  unset_dont_use {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
-  repair_timing -setup -setup_margin 15
-  repair_timing -hold -hold_margin 10
-}
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 8
 report_worst_slack -max
 report_worst_slack -min
 
@@ -152,7 +134,9 @@ foreach inst $locked {
 check_placement
 
 # CHANGED NETS
-# Every net on a new, moved or resized cell loses its wires, so that the router connects its pins afresh.
+# Every net on a new, moved or resized cell is routed again globally. The router then connects the whole design
+# again on those routes: with only the changed nets' wires removed, two tries stopped in its third pass (DRT-1231)
+# on an untouched scan enable pin beside a moved cell, 40 min in, which is as long as the whole route takes.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -172,16 +156,19 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "[dict size $changed] nets rerouted after the $mode repair"
+utl::info FLW 961 "[dict size $changed] nets routed again globally after the repair"
 global_connect
 global_route -end_incremental
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # ROUTING
-# Access points for every pin, not only for those on the changed nets: the first functional round stopped in the
-# router's third pass (DRT-1231) on an untouched scan enable pin beside a moved cell.
 set_thread_count $::env(ECO_ROUTE_CORES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-pin_access
 detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
