@@ -87,7 +87,7 @@ signoff-top: top-views top-bumps
 	exit $$status
 
 # The IR sources of the top follow its grid. The committed file must equal the one written from the final database.
-top-bumps: top-final
+top-bumps: top-eco
 	mkdir -p $(TOP_BUILD)
 	BUMPS_ODB=$(TOP_BUILD)/final.odb BUMPS_TOML=$(TOP_BUILD)/bumps.toml openroad -exit -no_init -no_splash scripts/bump_sources.tcl
 	diff signoff/cachalot_eir.bumps.toml $(TOP_BUILD)/bumps.toml || \

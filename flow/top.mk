@@ -110,7 +110,7 @@ top-eco-run:
 
 # VIEWS
 # One corner a session: with both loaded, the fast view gets the slow clock-to-output.
-top-views: top-final
+top-views: top-eco
 	mkdir -p $(TOP_BUILD)/views
 	for corner in slow fast typical; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
@@ -122,7 +122,7 @@ top-views: top-final
 	for mode in func shift; do cp constraints/cachalot_eir.$$mode.sdc $(TOP_BUILD)/views/cachalot_eir.$$mode.sdc; done
 
 # LAYOUT PICTURE
-top-picture: top-final
+top-picture: top-eco
 	klayout -zz -r scripts/layout_picture.py -rd input=$(TOP_BUILD)/final.def -rd output=runs/cachalot_eir.png \
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(abspath $(TOP_VIEWS))/lookup_partition.lef" \
 	  -rd height=300
