@@ -35,9 +35,10 @@ if layout.top_cell() is None:
     sys.exit(f"layout_picture: {layout_file} has no top cell")
 
 # LAYERS
-# Pins, labels, vias, implants and cell outlines crowd a picture of this size, and the M1 rails cover the rows.
-# Wiring from M2 up and the macros' obstructions stay, in a light stipple.
-hidden = re.compile(r"^(M1|V\d|.*VT[NP]|OUTLINE|PLACEMENT)|\.(PIN|LABEL)$")
+# Pins, labels, vias, implants and cell outlines crowd a picture of this size, the M1 rails cover the rows and the
+# top's M8 and M9 supply straps cover the whole block. Wiring from M2 to M7 and the macros' obstructions stay, in a
+# light stipple.
+hidden = re.compile(r"^(M1|M8|M9|V\d|.*VT[NP]|OUTLINE|PLACEMENT)|\.(PIN|LABEL)$")
 view.add_missing_layers()
 iterator = view.begin_layers()
 while not iterator.at_end():

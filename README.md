@@ -62,10 +62,10 @@ This runs the sign-off checks of the function at both levels (lock, design, benc
 partition flow through global placement with its floorplan and scan check (and that check failing on a
 bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of the final code ran it in 19 min 20 s on this
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit ac155e6 ran it in 18 min 48 s on this
 machine while the top's routing shared its cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition with its ECO stage), runs
+`make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
 project's own checks (`make checks`: four-state reset simulation, cell mix, clock insertion and offsets, scan shift
 of every chain, memory BIST on the whole final netlist, flat timing and the floorplan rules) and draws the IR maps.
