@@ -47,6 +47,27 @@ The second try had ``pin_access`` run for every pin before the router, and stopp
 router's passes over the changed nets took as long as a whole route, the stage now routes the changed nets globally
 and then removes every signal wire, so that the router connects the whole design on those global routes.
 
+The third try ran the router over the whole design on twelve threads, at the lowest priority once the sign-off of
+record "Top sign-off 2" started beside it. It passed the point where the first two stopped, but converged far more
+slowly than run 13's own routing:
+
+=========== ====================== ======================
+iteration   run 13 (violations)    ECO, third try
+=========== ====================== ======================
+0           20,260                 43,624
+1           5,203                  14,041
+2           4,112                  10,492
+3           455                    4,747
+4           148                    3,520
+5           79                     2,848
+9           18                     1,438
+=========== ====================== ======================
+
+The 950 new buffers and the legalization around them sit in the band's crowded centre, where run 13 already had
+its last violations. The run had not finished when the session's results were written, so the stage has no routed
+result, timing or sign-off yet. A repair that inserts fewer cells there, or that places the issuer's holding
+registers nearer their loads before routing, comes first in the next run.
+
 A round in the shift mode, which was to mend the scan inputs' hold with the delay cells allowed, was written and
 dropped: it needed a routing pass of its own, about an hour. The miss stays in the pending list.
 

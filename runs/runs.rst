@@ -180,3 +180,30 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0
      - see the record
      - see the record
+   * - Top sign-off 1 (run 13)
+     - whole sign-off
+     - -135.8
+     - -13,240
+     - -12.3 (func FF), -680.7 (shift SS)
+     - 0
+     - 0
+     - 25,808
+     - 4,165.6
+   * - Top ECO 1 (repair stage on run 13)
+     - detailed routing, stopped at 2,533 violations
+     - -76.1 (after repair, new nets unwired)
+     - -6,383
+     - +8.0 (after repair)
+     - 0
+     - 2,533
+     - see the record
+     - see the record
+   * - Top sign-off 2 (run 13, grid stage)
+     - whole sign-off
+     - -135.0
+     - -13,040
+     - -11.7 (func FF), -680.0 (shift SS)
+     - 0
+     - see the record
+     - 25,808
+     - 4,165.6

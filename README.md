@@ -7,7 +7,7 @@ rewrite profile table, and answers every request at a fixed latency of four cycl
 under a band of top logic (`cachalot_eir`) that holds the insertion engine, the maintenance bus, memory BIST and the
 register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and staggered shift clocks.
 
-![routed partition](runs/lookup_partition.png)
+![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
 The design is **not signed off**. The table gives each target against the latest measured figure, the run that
 gave it and the commit of that run's flow. Figures that rest on the SRAM's typical-only view are estimates.
@@ -20,25 +20,29 @@ gave it and the commit of that run's flow. Figures that rest on the SRAM's typic
 | setup at SS, partition | no negative slack | +2.4 ps func, +953 ps shift (estimate) | partition ECO 1 (1ff44a5) |
 | hold at SS and FF, partition | no negative slack | +7.8 ps func and +5.8 ps shift at FF | partition ECO 1 (1ff44a5) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, clock slew 64.8 ps at TT on one pin (at most 60) | partition ECO 1 (1ff44a5) |
-| partition insertion delay | at most 230 ps of the 595 ps | 234 to 296 ps from the clock pin at SS | partition routing 3 (1ff44a5) |
-| functional insertion delay, whole block | at most 595 ps | about 544 ps at SS to the latest partition register (pins at 247 ps, 296 ps inside), band registers' means 492 to 504 ps (clock tree, not routed) | top routing 2 (9fb6f50) |
-| partition clock pins | within 25 ps at SS and FF | 1.6 ps at SS, 1.3 ps at FF (clock tree, not routed) | top routing 2 (9fb6f50) |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1.000 ns +/- 3 ps (clock tree, not routed) | top clock tree 1 (9fb6f50) |
-| setup at SS, top | no negative slack | -135.8 ps routed (flow's final report), +10.4 ps at global routing | top routing 2 (9fb6f50) |
+| partition insertion delay | at most 230 ps of the 595 ps | 223 to 282 ps from the clock pin at SS | own checks 2, partition ECO 1 (1ff44a5) |
+| functional insertion delay, whole block | at most 595 ps | partitions' latest register 524.1 ps at SS (pins 228 to 246 ps, 278 ps inside); band registers 479 to 619 ps at SS, over the limit at the end of one 190 um clock leaf | own checks 2, routed top run 13 (9fb6f50) |
+| partition clock pins | within 25 ps at SS and FF | 17.8 ps at SS, 18.2 ps at FF (routed) | own checks 2, run 13 (9fb6f50) |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1001.6, 966.3 and 1008.0 ps at SS (routed) | own checks 2, run 13 (9fb6f50) |
+| setup at SS, top | no negative slack | -135.0 ps func (315 endpoints), shift scan_out[24] -89.0 ps | top sign-off 2, run 13 with the grid stage (21c77c7) |
+| hold at SS and FF, top | no negative slack | func -11.7 ps at FF (8 endpoints); shift -531.1 ps at FF and -680.0 ps at SS on the scan inputs | top sign-off 2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail (see `signoff/pending`); function, equivalence, crossings, gate-level runs, power, IR, routing and LVS pass | top sign-off 2 |
 | partition utilization | 54% routed | 53.7% routed | partition routing 3 (1ff44a5) |
 | SLVT share | at most 25% of cells | 21.9% (partition, routed) | partition routing 3 (1ff44a5) |
 | hold buffers | under 10% of cell area | 5.5% (partition, routed) | partition routing 3 (1ff44a5) |
 | static IR drop, partition | 0.6% at simulated power | 0.30% full-rate, 0.10% shift (estimate) | partition ECO 1 (1ff44a5) |
-| static IR drop, top | 1.8% at simulated power | not run yet | |
+| static IR drop, top | 1.8% at simulated power | 1.50% VDD and 1.56% VSS full-rate, 0.49% and 0.48% shift (estimate) | top sign-off 2, after the grid stage |
 | DRC, LVS, routing, partition | clean | 0 violations, LVS passes | partition ECO 1 (1ff44a5) |
 | scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,343 and 2,341 (top, 0.09%) | partition routing 3, top placement 11 |
-| BIST on the final netlist | passes | passes in gate-level simulation of the routed partition under the top's RTL | partition ECO 1 (gatesim, bist run) |
+| BIST on the final netlist | passes | passes in Verilator on the routed top's netlist with eight routed partition netlists (with and without an injected SRAM fault) | own checks 2, run 13 |
 | line and branch coverage | at least 90% | 100% and 100% (partition), passes at the top | sign-off coverage check, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% and 85%, partition 96.7% and 95% | sign-off mutant check, in CI |
 
-What is open is listed in `signoff/pending`, with its figure. The top is routed with 0 violations and has a GDS, but
-it misses setup by 135.8 ps and has had no sign-off run yet. Run records are in `runs/`, with the
-table of runs in `runs/runs.rst`.
+What is open is listed in `signoff/pending`, with its figure. The routed top (run 13 with its grid rebuilt above M7)
+misses setup by 135.0 ps on the maintenance bus, hold in shift on the scan inputs, and the slew limits on about 700
+data pins and 53 clock pins. The ECO stage that splits the long clock leaves and repairs slew and timing
+(`make top-eco`) ran once and did not finish detailed routing (record "Top ECO 1"). Run records are in `runs/`, with
+the table of runs in `runs/runs.rst`, and the IR maps of both workloads are `runs/ir_*.png`.
 
 ## RTL freeze
 
