@@ -8,12 +8,12 @@ cachalot_eir,core_area_um2,186442
 cachalot_eir,die_area_um2,188957
 cachalot_eir,excepted_endpoints,330
 cachalot_eir,exceptions,18
-cachalot_eir,hold_slack_ns,-0.680671
+cachalot_eir,hold_slack_ns,-0.680015
 cachalot_eir,max_delays_ns,0.833
 cachalot_eir,multicycles,7
 cachalot_eir,period_ns,0.833
-cachalot_eir,power_mw,305.811
-cachalot_eir,setup_slack_ns,-0.135831
+cachalot_eir,power_mw,305.813
+cachalot_eir,setup_slack_ns,-0.135004
 cachalot_eir,synth_cells,22340
 cachalot_eir,timed_endpoints,24246
 cachalot_eir,wire_length_um,674433
