@@ -190,12 +190,12 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 25,808
      - 4,165.6
    * - Top ECO 1 (repair stage on run 13)
-     - detailed routing, stopped at 2,533 violations
+     - detailed routing, 4 violations at iteration 30, not finished
      - -76.1 (after repair, new nets unwired)
      - -6,383
      - +8.0 (after repair)
      - 0
-     - 2,533
+     - 4
      - see the record
      - see the record
    * - Top sign-off 2 (run 13, grid stage)
