@@ -75,8 +75,8 @@ project's own checks (`make checks`: four-state reset simulation, cell mix, cloc
 of every chain, memory BIST on the whole final netlist, flat timing and the floorplan rules) and draws the IR maps.
 It takes hours and runs outside CI. The hand-off views of each level (GDS, LEF, Liberty for each corner, netlist,
 SPEF and the SDC of both modes) come from `make partition-abstract` and `make top-views` in `build/NAME/views`; the
-top's were last written from run 13 with the grid stage (record "Top sign-off 2"). `signoff` does not trace scan chains, simulate the whole netlist's BIST or time
-the levels flat, so those checks are the project's own.
+top's were last written from run 13 with the grid stage (record "Top sign-off 2"). `signoff` does not trace scan
+chains, simulate the whole netlist's BIST or time the levels flat, so those checks are the project's own.
 
 ## Layout
 
