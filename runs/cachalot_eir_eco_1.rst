@@ -66,9 +66,10 @@ iteration   run 13 (violations)    ECO, third try
 =========== ====================== ======================
 
 The 950 new buffers and the legalization around them sit in the band's crowded centre, where run 13 already had
-its last violations. The run was still at 4 violations in its 30th iteration, 2 h 20 min after it started, when the
-session's results were written, so the stage has no routed result, timing or sign-off yet. A repair that inserts fewer cells there, or that places the issuer's holding
-registers nearer their loads before routing, comes first in the next run.
+its last violations. The run was still at 4 violations in its 30th iteration, 2 h 20 min after it started, when
+these results were written, so the stage has no routed result, timing or sign-off yet. A repair that inserts fewer
+cells there, or that places the issuer's holding registers nearer their loads before routing, comes first in the
+next run.
 
 A round in the shift mode, which was to mend the scan inputs' hold with the delay cells allowed, was written and
 dropped: it needed a routing pass of its own, about an hour. The miss stays in the pending list.
