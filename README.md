@@ -66,7 +66,7 @@ This runs the sign-off checks of the function at both levels (lock, design, benc
 partition flow through global placement with its floorplan and scan check (and that check failing on a
 bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit ac155e6 ran it in 18 min 48 s on this
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 83c4aca ran it in 18 min 39 s on this
 machine while the top's routing shared its cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
