@@ -56,20 +56,52 @@ module maint_bus
   logic [2:0] hold_read;
   logic [2:0] grant;
 
+  logic [2:0] hold_valid_next;
+
   assign src_ready = ~hold_valid;
+  assign hold_valid_next = (hold_valid & ~grant) | (src_valid & ~hold_valid);
 
   always_ff @(posedge pair_clk[1]) begin
     if (!pair_rst_n[1]) begin
       hold_valid <= 3'b000;
     end else begin
-      hold_valid <= (hold_valid & ~grant) | (src_valid & ~hold_valid);
+      hold_valid <= hold_valid_next;
+    end
+  end
+
+  // LOAD ENABLES
+  // An empty holding register takes the source's command every cycle, since its contents count only once
+  // hold_valid is set. The enable is then known a cycle ahead, and it is registered once for every slice of the
+  // command, so that no enable net spans the band. The copies are kept, or synthesis would merge them.
+  localparam int CMD_BITS = $bits(mnt_cmd_t);
+  localparam int SLICE_BITS = 32;
+  localparam int SLICES = (CMD_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+  logic [2:0][SLICES-1:0] hold_open;
+
+  for (genvar c = 0; c < SLICES; c++) begin : gen_hold_open
+    (* keep *)
+    always_ff @(posedge pair_clk[1]) begin
+      if (!pair_rst_n[1]) begin
+        for (int s = 0; s < 3; s++) begin
+          hold_open[s][c] <= 1'b1;
+        end
+      end else begin
+        for (int s = 0; s < 3; s++) begin
+          hold_open[s][c] <= !hold_valid_next[s];
+        end
+      end
     end
   end
 
   always_ff @(posedge pair_clk[1]) begin
     for (int s = 0; s < 3; s++) begin
-      if (src_valid[s] && !hold_valid[s]) begin
-        hold_cmd[s] <= src_cmd[s];
+      for (int b = 0; b < CMD_BITS; b++) begin
+        if (hold_open[s][b / SLICE_BITS]) begin
+          hold_cmd[s][b] <= src_cmd[s][b];
+        end
+      end
+      if (hold_open[s][SLICES-1]) begin
         hold_target[s] <= src_cmd[s].broadcast ? 8'hFF : 8'd1 << src_cmd[s].partition;
         hold_read[s] <= op_is_read(src_cmd[s].op);
       end

@@ -53,3 +53,8 @@ against = "pin"
 [[goal]]
 figure = "bench_pipe_mpps"
 min = 1190.48
+
+# Largest 5:1 outline around eight frozen partitions with 12 um plain channels
+[[goal]]
+figure = "die_area_um2"
+max = 200000

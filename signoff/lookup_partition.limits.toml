@@ -20,3 +20,8 @@ name = ["scan_clk*"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.010, 0.120]
+
+# Outline frozen with the RTL: 111.24 x 164.70 um, 53.7% utilization routed
+[[goal]]
+figure = "die_area_um2"
+max = 18330
