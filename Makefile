@@ -6,6 +6,7 @@ CORES ?= $(shell nproc)
 include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help model ci ci-function ci-flow ci-early signoff signoff-partition signoff-top top-bumps ir-maps
 

@@ -183,3 +183,60 @@ executed, so software writes it again.
 After using the shift mode, assert both resets and give a few capture clocks (``scan_en`` low) while ``test_mode`` is
 still high, so that the reset reaches every register on the shift clocks. Leave test mode with the core in reset, then
 repeat the whole bring-up. Shift leaves scan data in every functional register, including the issuer's credit counts.
+
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels into one folder, ``build/handoff`` (``HANDOFF_DIR``). It first
+writes the abstracts of each level from its final database (``make partition-abstract`` and ``make top-views``), so a
+level whose flow inputs changed is built again before anything is copied. ``make handoff-collect`` only collects from
+the databases and views already built. In the table NAME is ``cachalot_eir`` or ``lookup_partition``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - file
+     - content
+   * - ``cachalot_eir.gds``
+     - Layout of the block with the eight partitions merged
+   * - ``lookup_partition.gds``
+     - Layout of the partition alone
+   * - ``NAME.lef``
+     - Abstract of the level
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - Timing models at SS, TT and FF, written from the functional SDC in one session per corner with only that
+       corner loaded
+   * - ``NAME.v``, ``NAME.pg.v``
+     - Final netlist without and with the supply pins
+   * - ``NAME_slow.spef``, ``NAME_fast.spef``
+     - Parasitics of the level, the same extraction under both names
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - Constraints of both modes as signed off
+   * - ``ir_NAME.png``, ``ir_NAME-shift.png``
+     - Static IR drop maps of the full-rate and shift workloads, drawn from sign-off's results
+   * - ``MANIFEST.txt``
+     - Every file with its size and the database or file it came from
+
+Notes on the views:
+
+- The kit's OpenRCX rules hold one process corner, so the flow extracts each level once. That SPEF goes out under
+  the slow and the fast corner alike, and there is no extraction per corner.
+- Both netlists are written from the final database and leave out the physical-only cells (taps, fillers and
+  decaps), as the flow's final netlist does. The netlist without supplies must equal the flow's.
+- The timing models list VDD and VSS as ordinary input pins.
+- The merge defines the cells that both levels use (standard cells and vias) once from each level, so the block's
+  GDS holds their shapes twice. The geometry is the same.
+
+The target fails if a file is missing or empty, if an abstract is older than its level's final database, or if
+``make handoff-check`` fails on the folder. That check requires:
+
+- eight instances of ``lookup_partition`` in the block's GDS, with the same cells and shapes as the partition's GDS,
+- each LEF and Liberty file to load, with the same signal pins in the LEF and at every corner,
+- each netlist to define its module and each SPEF to name its design.
+
+``make handoff-check-bad`` breaks a copy of the folder in four ways, and the check must name each of them.
+
+``make flat-timing CHECKS_FROM_HANDOFF=1`` times the flat block from the folder's netlists, SPEF and SDC instead of
+the build results. It reads the kit's cell libraries and no timing model of either level.

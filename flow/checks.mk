@@ -131,10 +131,10 @@ check-clocks:
 	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl || status=1; ))) \
 	exit $$status
 
-# The bad case delays one register of the partition by eight buffers, past its insertion limit.
+# The bad case delays one register of the partition by eight buffers, past its insertion limit at SS.
 check-clocks-bad:
 	CHECK_SOURCE=$(CLOCKS_PARTITION_ODB) CHECK_BAD=$(CHECKS_BUILD)/bad/clocks.odb $(CHECKS_OPENROAD) tests/cases/clocks_bad.tcl
-	CHECK_ODB=$(CHECKS_BUILD)/bad/clocks.odb CHECK_SDC=constraints/lookup_partition.func.sdc CHECK_CORNER=fast \
+	CHECK_ODB=$(CHECKS_BUILD)/bad/clocks.odb CHECK_SDC=constraints/lookup_partition.func.sdc CHECK_CORNER=slow \
 	  CHECK_MODE=func $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(CHECKS_BUILD)/bad/clocks.log; test $$? -ne 0
 	grep '^FAIL insertion: .*latest .*/CLK' $(CHECKS_BUILD)/bad/clocks.log \
 	  || { echo "FAIL bad case: late sink not caught"; exit 1; }
@@ -185,6 +185,19 @@ check-bist-bad:
 # FLAT TIMING
 # Sign-off's layout netlists and parasitics when they are newer than the flow's databases, the flow's final
 # netlists and SPEF otherwise. FLAT_SKIP_SPEF=1 times netlists without wires.
+# CHECKS_FROM_HANDOFF=1 takes the netlists, SPEF and SDC from the hand-off folder instead. The flat analysis reads
+# the kit's cell libraries only, so the folder's Liberty is checked by make handoff-check.
+ifeq ($(CHECKS_FROM_HANDOFF),1)
+FLAT_TOP_NETLIST ?= $(HANDOFF_DIR)/cachalot_eir.v
+FLAT_PARTITION_NETLIST ?= $(HANDOFF_DIR)/lookup_partition.v
+FLAT_TOP_SPEF_slow ?= $(HANDOFF_DIR)/cachalot_eir_slow.spef
+FLAT_TOP_SPEF_fast ?= $(HANDOFF_DIR)/cachalot_eir_fast.spef
+FLAT_PARTITION_SPEF_slow ?= $(HANDOFF_DIR)/lookup_partition_slow.spef
+FLAT_PARTITION_SPEF_fast ?= $(HANDOFF_DIR)/lookup_partition_fast.spef
+FLAT_SKIP_SPEF ?= 0
+FLAT_SDC_DIR ?= $(HANDOFF_DIR)
+endif
+FLAT_SDC_DIR ?= constraints
 FLAT_TOP_OUT ?= build/signoff/cachalot_eir
 FLAT_PARTITION_OUT ?= build/signoff/lookup_partition
 flat_signoff = $(shell test -s $(1)/layout/final.v -a -s $(1)/parasitics/SS.spef -a -s $(1)/parasitics/FF.spef \
@@ -207,7 +220,7 @@ flat-timing:
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(corner)) \
-	  FLAT_SKIP_SPEF=$(FLAT_SKIP_SPEF) FLAT_SDC=constraints/cachalot_eir.$(mode).sdc FLAT_CORNER=$(corner) \
+	  FLAT_SKIP_SPEF=$(FLAT_SKIP_SPEF) FLAT_SDC=$(FLAT_SDC_DIR)/cachalot_eir.$(mode).sdc FLAT_CORNER=$(corner) \
 	  FLAT_MODE=$(mode) FLAT_REPORT=$(CHECKS_BUILD)/flat/$(mode)_$(corner).rpt \
 	  timeout $(FLAT_TIME_LIMIT) sta -exit -no_init -threads 1 scripts/flat_timing.tcl || status=1; )) \
 	exit $$status
