@@ -145,6 +145,13 @@ command. Each source hands its command to a one-entry holding register, and the 
 so the source's ready is a register and no path runs from one source's decode into another unit. A command is issued
 only when all partitions it addresses have a credit, so a broadcast needs all eight. Credits return in order, so each returned credit pops the FIFO and is passed to the source that sent the command.
 
+An empty holding register takes its source's command every cycle, whether the source offers one or not, because the
+contents count only once the valid bit is set. The load enable is therefore known a cycle ahead. It is registered in
+one copy for each 32-bit slice of the command, seven a source, so that no enable net spans the band. The copies carry
+a keep attribute, or synthesis would merge them. In run 13 each source had a single combinational enable, buffered
+along 180 um of the band in a chain of nets with 40 to 68 loads each, and the path from ``hold_valid[2]`` to
+``hold_cmd[536]`` missed setup by 135.0 ps at SS (record "Top sign-off 2").
+
 At most one read is outstanding in the whole block, which lets the upstream beats be OR-combined. A read is not issued
 while another is outstanding, and the outstanding read ends with the beat marked last. Reads are not broadcast.
 
@@ -406,45 +413,93 @@ and FF and wire delay does not. Each partition's clock pin is then within 25 ps 
 Insertion budget
 ----------------
 
-The functional insertion delay is limited to 595 ps at each corner, so that the block balances with its neighbours.
+The functional insertion delay from ``clk`` to every register of the block is limited to 595 ps at each corner, so
+that the block balances with its neighbours. The top's own clock check judges it on the whole block, on every band
+register and, for the partitions, on the latest partition clock pin plus the internal insertion from the partition's
+view. The same check holds the eight partition clock pins within the 25 ps above.
+
+The shares below come from the routed top of run 13 and the routed partition it holds, at SS (records "Top sign-off
+2" and "Own checks 2"). The partition's own clock check holds it to its share at both corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 36 12 52
 
    * - share
      - budget
      - basis
    * - ``clk`` pin to a partition's clock pin
-     - 320 ps
-     - trunk to partitions 0 and 7 of about 414 um on M6, about 281 ps (estimate), plus the root multiplexer and the
-       pin wire, about 40 ps (estimate)
+     - 280 ps
+     - partition clock pins at 228.4 to 246.2 ps (168.7 to 186.9 ps at FF). The margin of 34 ps covers the wider
+       outline (see `Floorplan`_), whose trunks to partitions 0 and 7 are about 14 um longer, about 10 ps on M6
+       (estimate).
    * - inside a partition
-     - 230 ps
-     - about 4,450 flops, four SRAMs and 64 clock gates, four to five buffer levels of about 45 ps at SS (estimate)
+     - 290 ps
+     - 223.0 to 282.0 ps from the partition's clock pin to its sinks (at most 179.2 ps at FF). The latest sinks
+       sit behind the profile table's 64 clock gates, one level deeper than the rest of the tree.
    * - reserve
-     - 45 ps
+     - 25 ps
      - growth of the tree and repair
    * - total
      - 595 ps
-     - 320 + 230 + 45
+     - 280 + 290 + 25
 
-The far trunk estimate (281 + 40 = 321 ps) sits at its share, so the clock-tree run is the check that settles it, with
-the reserve behind it. On M4, or with the flow's default clock wire model, the same trunk takes 343 to 434 ps, which is
-why the trunk layer is fixed and checked by the floorplan script.
+In run 13 the latest partition register was 524.1 ps after ``clk``, from the latest partition clock pin at 246.2 ps
+(``u_partition_3``) and 277.9 ps inside from the partition's view, which leaves 70.9 ps. The band registers reached
+619.2 ps at the end of one long clock leaf (``u_maint_bus/mnt_cmd_data[34]``), and the next top run must bring them
+under the limit.
 
+The trunks stay on M6. On M4, or with the flow's default clock wire model, the trunk to partitions 0 and 7 takes
+343 to 434 ps (estimate), which is why the trunk layer is fixed and checked by the floorplan script.
 
 Floorplan
 =========
 
-The block is a 5:1 rectangle of about 890 x 178 um. The top band is about 24 um tall across the north edge, and the
-eight partitions of about 104 x 154 um sit in one row along the south with plain 8 um channels. The width is
-8 x 104 + 7 x 8 = 888 um plus 1 um at each end, and the height is 154 + 24 = 178 um, so the ratio is 890 / 178 = 5.0.
-These were the first-cut values. The first placement of the partition (run records "Partition placement 1" and
-"Partition placement 3") reached 59% at 104 x 154 um, so the partition became 111.24 x 164.70 um, sized from 1.12
-times its placed cell area plus the SRAMs at 54%. Its height follows from the width as 1.6 x 111.24 - 12.8 um, which
-keeps the block at 5:1 with 8 um channels. The block is 972 x 194.4 um: 8 x 111.24 + 7 x 8 = 945.9 um of partitions
-and channels, a band of 24.3 um above them and a strip of 5.4 um along the south edge for the result-port buffers.
+The block is a 5:1 rectangle of 993.6 x 198.72 um. The eight partitions of 111.24 x 164.70 um sit in one row along
+the south edge with plain channels of 12 um between them, above a strip of 5.4 um for the result-port buffers, and the
+top band takes the 28.62 um above them across the north edge. Channels are at most 12 um wide, and the outline is at
+most 200,000 um2.
+
+The floorplan script takes the height as the larger of two figures, the south strip, partition and band
+(5.4 + 164.70 + 28 = 198.10 um), and a fifth of the row with half a channel at each end
+((8 x 111.24 + 8 x 12) / 5 = 197.18 um). It rounds the height up to a multiple of 1.08 um (four rows of 0.27 um)
+and sets the width to five times the height. The row of partitions and seven channels is centred, and the band is
+what remains above the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run 13
+     - next run
+   * - channel between partitions
+     - 8 um
+     - 12 um
+   * - band, requested and placed
+     - 24 and 24.3 um
+     - 28 and 28.62 um
+   * - row of partitions and channels
+     - 945.92 um
+     - 973.92 um
+   * - space at each end of the row
+     - 13.04 um
+     - 9.84 um
+   * - die
+     - 972 x 194.4 um
+     - 993.6 x 198.72 um
+   * - area
+     - 188,957 um2
+     - 197,448 um2
+
+The band grew because its centre was too full. In run 13 the centre of the 24 um band was placed at 81%
+utilization, and the repair on the routed database could not buffer about a thousand nets of the engine and the
+maintenance bus there (record "Top ECO 1"). We widened the channels to their limit of 12 um and gave the rest of
+the room under the outline limit to the band, which is now 18% taller.
+
+The first cut was 890 x 178 um, with partitions of 104 x 154 um, 8 um channels and a 24 um band. The first placement
+of the partition (run records "Partition placement 1" and "Partition placement 3") reached 59% at that size, so the
+partition became 111.24 x 164.70 um, sized from 1.12 times its placed cell area plus the SRAMs at 54%.
 
 Inside a partition the four SRAMs (16.72 x 84 um each) form one row at mid-height in two facing pairs, way 0 (MY) and
 way 1 (R0) around a pin channel of about 14 um, then way 2 (MY) and way 3 (R0) likewise. The SRAM pins are on the left
@@ -803,6 +858,14 @@ top's chains run through all four pair regions, with a lockup latch (DLLx1) wher
 shift clock to another's. The clock gates' test enable is ``scan_en``. In test mode ``bucket_ram`` holds the SRAMs'
 ``ce_in`` low, so shift does not touch the tables. The RTL ties ``scan_out`` low, and the chains exist only on the
 netlist.
+
+The top chains begin at register-port flops, which the shift clock reaches 0.45 to 0.7 ns after the ``scan_clk0`` pin,
+while ``scan_in`` may change from 0 ns after the pin's edge (see `Port budgets of the partition`_). Chains 32 and 33
+therefore start with a latch (DHLx1, ``scan_lockup_head_32`` and ``scan_lockup_head_33``) on the first flop's clock,
+transparent while that clock is high. It passes a new bit only after the flop has sampled, and the flop takes the bit at
+the next edge, as it would without the latch, so the chain lengths in flops do not change. Without the latches, hold
+from ``scan_in`` missed by up to 680 ps at SS in run 13 (record "Top sign-off 2"). The shift simulation of the netlist
+applies each ``scan_in`` bit 1 ns after its chains' clock rises at the pin, inside the scan pins' window.
 
 Memory BIST (see `Memory BIST`_) runs through the register port and must pass in simulation of the final netlist.
 

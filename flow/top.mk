@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(TOP_RTL))" PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-.PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-route top-final top-eco \
+.PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-cts-run top-route top-final top-eco \
   top-eco-run top-views top-picture
 
 # SYNTHESIS
@@ -59,12 +59,19 @@ top-timing:
 	done; done
 
 # CLOCK TREE
+# The shift stage repairs the tree stage's database in the shift mode and writes the database that global routing
+# reads.
 top-cts: top-place
 	$(TOP_STAMP) $(TOP_BUILD)/cts.stamp -o $(TOP_RESULTS)/4_cts.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/place.stamp \
-	  $(addprefix flow/cachalot_eir/,cts_prepare.tcl cts_repair.tcl) -- \
-	  $(TOP_ORFS) do-cts
+	  $(addprefix flow/cachalot_eir/,cts_prepare.tcl cts_repair.tcl shift_repair.tcl) -- \
+	  $(MAKE) --no-print-directory top-cts-run
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=cts TOP_TIMING_CORNERS="slow fast"
+
+top-cts-run:
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair \
+	  SHIFT_ODB=$(TOP_RESULTS)/4_1_cts.odb SHIFT_OUT=$(TOP_RESULTS)/4_cts.odb
 
 # ROUTING
 # Detailed routing takes twelve threads. The count is fixed, because the router's result depends on it.
@@ -86,14 +93,14 @@ top-final: top-route
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
 # ECO ON THE ROUTED DATABASE
-# The repair stage splits long clock leaves and repairs slew, setup and hold on the extracted wires, then routes the
-# design again. The grid stage builds M8 and M9 again from the grid file, which a database routed before that file
+# The shift stage repairs setup in the shift mode. The repair stage splits long clock leaves and repairs slew,
+# setup and hold on the extracted wires in the functional mode, then routes the changed nets again. The grid stage builds M8 and M9 again from the grid file, which a database routed before that file
 # changed needs. The final report and GDS are written from that database in the flow variant eco.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
 
 top-eco: top-final
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
-	  $(addprefix flow/cachalot_eir/,eco.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) -- \
+	  $(addprefix flow/cachalot_eir/,eco_shift.tcl eco.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) -- \
 	  $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
@@ -101,8 +108,12 @@ top-eco: top-final
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells \
 	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb

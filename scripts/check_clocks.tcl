@@ -178,7 +178,7 @@ proc worst {times} {
 
 # FUNCTIONAL INSERTION
 if {$mode eq "func"} {
-  set limit [expr {$design eq "lookup_partition" ? 230.0 : 595.0}]
+  set limit [expr {$design eq "lookup_partition" ? 290.0 : 595.0}]
   set times {}
   set others 0
   dict for {name pin} $sinks {
@@ -224,7 +224,7 @@ if {$mode eq "func"} {
       verdict insertion_partitions [expr {$late + $inside <= 595.0}] \
         [format "latest partition pin %s at %.1f ps plus %.1f ps inside from its view gives %.1f ps (at most 595 ps)" \
           $name $late $inside [expr {$late + $inside}]]
-      puts [format "NOTE pin_share: latest partition clock pin at %.1f ps of the 320 ps planned from clk" $late]
+      puts [format "NOTE pin_share: latest partition clock pin at %.1f ps of the 280 ps planned from clk" $late]
     }
   }
 }

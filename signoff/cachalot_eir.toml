@@ -92,4 +92,4 @@ reason = "held stable while the request or acknowledge level stands, and capture
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches hold each chain's bit where a top chain passes from one pair's shift clock to the next"
+reason = "lockup latches hold each chain's bit where a top chain passes from one pair's shift clock to the next, and at the head of each top chain until its first flop has sampled"

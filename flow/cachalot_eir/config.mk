@@ -31,10 +31,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# The outline follows the partition's size: a channel of 8 um between partitions, a band of at least 24 um, and
-# a strip along the south edge for the result ports' buffers.
-export TOP_CHANNEL = 8
-export TOP_BAND = 24
+# The outline follows the partition's size: a channel of 12 um between partitions, a band of at least 28 um, and
+# a strip along the south edge for the result ports' buffers. With a band of 24 um the centre of the band was
+# placed at 81% and the bus nets there could not be buffered, so the band and the channels take the room that the
+# outline limit of 200,000 um2 leaves.
+export TOP_CHANNEL = 12
+export TOP_BAND = 28
 export TOP_SOUTH_GAP = 5.4
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -73,8 +75,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/cachalot_eir.func.sdc
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Setup keeps 30 ps for the difference between global-route parasitics and the extracted wires.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -244,5 +244,8 @@ global_connect
 # LEAF TREES
 # The tree builder makes only the leaf trees below the taps, so the trunks stay as built.
 set_cts_config -apply_ndr none
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 24 -clk_nets $leaf_nets \
+# Clusters of at most 30 um keep each leaf short: at the default of 50 um, leaves along the band reached 190 um and
+# their far registers saw clock slews of 150 to 370 ps once routed.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+  -clk_nets $leaf_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]

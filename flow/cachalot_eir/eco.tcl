@@ -134,15 +134,51 @@ foreach inst $locked {
 check_placement
 
 # CHANGED NETS
-# Every net on a new, moved or resized cell is routed again globally. The router then connects the whole design
-# again on those routes: with only the changed nets' wires removed, two tries stopped in its third pass (DRT-1231)
-# on an untouched scan enable pin beside a moved cell, 40 min in, which is as long as the whole route takes.
+# Every net on a new, moved or resized cell is routed again, and so is every net of the cells beside such a cell,
+# whose pin access the new neighbour changes: left routed, an untouched scan enable pin next to a moved cell had no
+# access point in detailed routing (DRT-1231). The shift stage's nets come from its list.
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend moved $inst
+}
+if {[info exists ::env(ECO_SHIFT_CELLS)]} {
+  set list [open $::env(ECO_SHIFT_CELLS)]
+  foreach name [split [string trim [read $list]]] {
+    lappend moved [$block findInst $name]
+  }
+  close $list
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {2 * $micron}]
+set neighbours {}
+foreach inst $moved {
+  set box [$inst getBBox]
+  for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    foreach entry [dict get $rows $row] {
+      lassign $entry left right other
+      if {$right + $reach >= [$box xMin] && $left - $reach <= [$box xMax]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+foreach inst [concat $moved [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -156,15 +192,9 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "[dict size $changed] nets routed again globally after the repair"
+utl::info FLW 961 "[llength $moved] changed cells, [dict size $neighbours] cells beside them, [dict size $changed] nets routed again"
 global_connect
 global_route -end_incremental
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    odb::dbWire_destroy $wire
-  }
-}
 
 # ROUTING
 set_thread_count $::env(ECO_ROUTE_CORES)

@@ -1,6 +1,12 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# FANOUT LIMIT
+# Nets of 40 to 70 loads along the band were buffered only for slew, as chains of buffers through M2 and M3, and
+# their routed delay was twice the estimate. A fanout limit makes them trees. The limit stays in the SDC that each
+# later stage reads.
+set_max_fanout 24 [current_design]
+
 # TEST CONTROLS
 # Case analysis holds scan_en and test_mode, so no repair buffers their fanout across the block. The cases are
 # lifted for one design repair and set again for timing.

@@ -112,18 +112,20 @@ place_in_band centre [expr {([$core xMin] + [$core xMax]) / 2}] $centre
 
 # REQUEST SAMPLES
 # Each pipe's request count sample sits above its partition, below its req_valid pin, in the centre's fence for
-# the two middle pipes.
+# the middle pipes.
 set samples {}
 foreach inst [$block getInsts] {
   if {[regexp {^gen_lookup_sample\\\[(\d)\\\]\.sample} [$inst getName] -> k]} {
     dict lappend samples $k $inst
   }
 }
+# A sampler whose own fence would overlap the centre's joins the centre instead, since fences must not overlap.
 set centre_box [lindex [[$block findRegion centre] getBoundaries] 0]
+set half_width [ord::microns_to_dbu 15]
 dict for {k insts} $samples {
   set box [partition_box $k]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x > [$centre_box xMin] && $x < [$centre_box xMax]} {
+  if {$x + $half_width > [$centre_box xMin] && $x - $half_width < [$centre_box xMax]} {
     foreach inst $insts {
       [[$block findRegion centre] getGroups] addInst $inst
     }

@@ -118,7 +118,8 @@ def write_partition_stub(rtl, chains, path):
 
 # TESTBENCH
 # Shift clock j rises 1 ns after clock j-1 in a 4 ns shift cycle. Half a nanosecond before its chains' clock
-# rises, each chain's scan_out is compared and its next scan_in bit is applied.
+# rises, each chain's scan_out is compared. The next scan_in bit is applied 1 ns after the rise, inside the scan
+# inputs' window of 0 to 1.6 ns after the pin's edge, so the next rise takes it.
 def write_bench(design, ports, chains, cycles, path):
     width = ports["scan_in"][1]
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;",
@@ -155,15 +156,14 @@ def write_bench(design, ports, chains, cycles, path):
     lines.append(",\n".join(f"    {connection}" for connection in connections))
     lines.append("  );")
     lines.append("""
-  task automatic shift_bit(input integer slot, input integer port, input integer length, input integer inverted,
+  task automatic check_bit(input integer slot, input integer port, input integer length, input integer inverted,
                            input integer cycle);
     reg observed;
     reg expected;
-    reg next_bit;
     begin
       observed = scan_out[port];
-      if (cycle >= length) begin
-        expected = sent[slot * CYCLES + cycle - length] ^ inverted[0];
+      if (cycle > length) begin
+        expected = sent[slot * CYCLES + cycle - length - 1] ^ inverted[0];
         checked[slot] = checked[slot] + 1;
         if (observed === 1'bx || observed === 1'bz) begin
           if (unknowns < 10)
@@ -177,6 +177,12 @@ def write_bench(design, ports, chains, cycles, path):
           mismatches[slot] = mismatches[slot] + 1;
         end
       end
+    end
+  endtask
+
+  task automatic apply_bit(input integer slot, input integer port, input integer cycle);
+    reg next_bit;
+    begin
       next_bit = $random(seed);
       sent[slot * CYCLES + cycle] = next_bit;
       scan_in[port] = next_bit;
@@ -200,9 +206,12 @@ def write_bench(design, ports, chains, cycles, path):
         lines.append(f"    #{phase + 0.5};")
         lines.append("    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin")
         for slot, chain in members:
-            lines.append(f"      shift_bit({slot}, {chain['port']}, {chain['length']}, {chain['inverted']}, cycle);")
+            lines.append(f"      check_bit({slot}, {chain['port']}, {chain['length']}, {chain['inverted']}, cycle);")
         lines.append(f"      #0.5 shift_clock[{phase}] = 1'b1;")
-        lines.append(f"      #2 shift_clock[{phase}] = 1'b0;")
+        lines.append("      #1;")
+        for slot, chain in members:
+            lines.append(f"      apply_bit({slot}, {chain['port']}, cycle);")
+        lines.append(f"      #1 shift_clock[{phase}] = 1'b0;")
         lines.append("      #1.5;")
         lines.append("    end")
         lines.append("  end")

@@ -1,0 +1,67 @@
+# DESIGN AND PARASITICS
+# The routed database with its extracted wires at both corners, in the shift mode. The functional repair follows
+# in a session of its own, since one session holds one mode's constraints.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/cachalot_eir.shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/final_rc.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# SETUP REPAIR
+# The scan outputs of the east partitions run the length of the block to the west pins, and the functional repair
+# does not see their shift budget. Hold in shift is not repaired here, because its buffers would sit on paths that
+# the functional mode times at 1.2 GHz.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {DLLx2_* DLLx3_*}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/global_route.tcl
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -repair_tns 100
+report_worst_slack -max
+
+# LEGALIZING
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+
+# CHANGED CELLS
+# The functional stage routes their nets again with its own.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $name
+  }
+}
+set list [open $::env(ECO_SHIFT_CELLS) w]
+puts $list [join $changed \n]
+close $list
+utl::info FLW 963 "[llength $changed] cells changed by the shift repair"
+write_db $::env(ECO_OUT)
