@@ -1441,6 +1441,68 @@ module cachalot_eir_tb;
   endtask
 
   // STASH
+  // A full cluster leaves one resident in stash entry 0 that cannot move, and a second cluster leaves residents in
+  // the entries above it. Deletes then free slots for the second cluster only. The walks go round robin over the
+  // entries, so each lap reaches the freed residents after at most one walk of 16 moves (about 350 cycles) and a
+  // rest of 256 cycles, and a core reset after a few laps must not lose any of them with the stash.
+  task automatic walk_past_blocked(int pipe);
+    bit [33:0] blocked [$];
+    bit [33:0] freed [$];
+    bit [33:0] present [$];
+    int code;
+    int moves;
+    bit stashed;
+    int residents;
+    bit answered;
+    bit [55:0] result;
+
+    clear_pipe(pipe);
+    make_cluster(pipe, 2, 1, 1, 1, blocked);
+    make_cluster(pipe, 2, 1, 1, 1, freed);
+    foreach (blocked[i]) model.pipes[pipe].add_key(blocked[i]);
+    foreach (freed[i]) model.pipes[pipe].add_key(freed[i]);
+
+    // blocked resident
+    foreach (blocked[i]) begin
+      engine_command(ENGINE_INSERT, pipe, blocked[i], random_data(4), code, moves, stashed);
+      if (code == CODE_INSERTED && stashed) break;
+    end
+
+    // residents above it
+    residents = 0;
+    foreach (freed[i]) begin
+      engine_command(ENGINE_INSERT, pipe, freed[i], random_data(4), code, moves, stashed);
+      if (code == CODE_INSERTED && stashed) residents++;
+      if (residents == 3) break;
+    end
+
+    // free slots, then a few laps
+    foreach (freed[i]) if (model.pipes[pipe].is_present(freed[i])) present.push_back(freed[i]);
+    for (int i = 0; i < 5; i++) engine(ENGINE_DELETE, pipe, present[3 * i], '0, CODE_DELETED);
+    wait_cycles(3000);
+
+    // the reset empties the stash
+    core_reset_pulse(20);
+    wait_cycles(RESET_RELEASE_CYCLES + 2);
+    set_enables(8'(1 << pipe));
+    foreach (freed[i]) begin
+      if (model.pipes[pipe].entries.exists(freed[i])) begin
+        lookup(pipe, freed[i], 0, answered, result);
+        if (!answered || !result[55]) begin
+          report_error($sformatf("pipe %0d key %h still in the stash 3000 cycles after deletes freed its slot",
+                                 pipe, freed[i]));
+        end
+        model.resolve_entry(pipe, freed[i], answered && result[55], model.pipes[pipe].entries[freed[i]]);
+      end
+    end
+    foreach (blocked[i]) begin
+      if (model.pipes[pipe].entries.exists(blocked[i])) begin
+        lookup(pipe, blocked[i], 0, answered, result);
+        model.resolve_entry(pipe, blocked[i], answered && result[55], model.pipes[pipe].entries[blocked[i]]);
+      end
+    end
+  endtask
+
   // Four pipes take keys until their stash is full, with tags and profile indexes over their whole range, so all
   // four ways and all stash entries hold entries that lookups judge.
   task automatic test_stash();
@@ -1485,6 +1547,9 @@ module cachalot_eir_tb;
     set_traffic(8'hFF, TRAFFIC_FULL);
     wait_cycles(2 * FRAME);
     stop_traffic();
+
+    // walks past a resident that cannot move
+    walk_past_blocked(1);
   endtask
 
   // CLEAR
