@@ -98,7 +98,7 @@ top-bumps: top-eco
 # Drawn from sign-off's voltage files, VDD on the left and VSS on the right, with the level's limit at the top of the
 # scale (0.6% for a partition and 1.8% for the top, at the simulated power).
 IR_MAP_partition = lookup_partition 0.6 111.24 164.7 0.5
-IR_MAP_top = cachalot_eir 1.8 972 194.4 1.0
+IR_MAP_top = cachalot_eir 1.8 993.6 198.72 1.0
 
 ir-maps:
 	status=0; \

@@ -14,13 +14,15 @@ report_worst_slack -min
 # SCAN PORTS
 # Every scan input may change from the clock's edge at the pin, and the partitions take the shift clock 350 to 500 ps
 # later, so each scan input needs that much delay. The scan outputs of the east partitions run the length of the
-# block to the west pins. Neither path is timed in the functional mode beyond its four-period multicycle, so these
-# buffers cost nothing at 1.2 GHz.
+# block to the west pins. The repair also buffers request and register-port paths that lie within the hold margin
+# in the shift mode. Those paths are timed at 1.2 GHz in the functional mode, so the functional repair at global
+# routing follows. Restricted to the scan ports' paths by exceptions of this session, the repair took 118 cells
+# instead of 679, but global routing then ended 40 ps worse in setup and 68 ps worse in hold (runs 15 and 16).
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {DLLx2_* DLLx3_*}
 
-# The kit's hold buffers, which the platform bars with every other xp cell, have more delay than a BUFx2: with
-# them the repair took 1,098 cells where BUFx2 alone took 1,837.
+# The kit's hold buffers, which the platform bars with every other xp cell, have more delay than a BUFx2. With them a
+# trial repair at a margin of 15 ps took 1,098 cells, where BUFx2 alone took 1,837.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 8
