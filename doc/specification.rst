@@ -446,8 +446,7 @@ The shares below come from the routed top of run 13 and the routed partition it 
 
 In run 13 the latest partition register was 524.1 ps after ``clk``, from the latest partition clock pin at 246.2 ps
 (``u_partition_3``) and 277.9 ps inside from the partition's view, which leaves 70.9 ps. The band registers reached
-619.2 ps at the end of one long clock leaf (``u_maint_bus/mnt_cmd_data[34]``), and the next top run must bring them
-under the limit.
+619.2 ps at the end of one long clock leaf (``u_maint_bus/mnt_cmd_data[34]``), over the limit.
 
 The trunks stay on M6. On M4, or with the flow's default clock wire model, the trunk to partitions 0 and 7 takes
 343 to 434 ps (estimate), which is why the trunk layer is fixed and checked by the floorplan script.
@@ -456,7 +455,7 @@ Floorplan
 =========
 
 The block is a 5:1 rectangle of 993.6 x 198.72 um. The eight partitions of 111.24 x 164.70 um sit in one row along
-the south edge with plain channels of 12 um between them, above a strip of 5.4 um for the result-port buffers, and the
+the south edge with plain channels of 11.988 um between them (12 um rounded down to whole sites of 0.054 um), above a strip of 5.4 um for the result-port buffers, and the
 top band takes the 28.62 um above them across the north edge. Channels are at most 12 um wide, and the outline is at
 most 200,000 um2.
 
@@ -464,7 +463,8 @@ The floorplan script takes the height as the larger of two figures, the south st
 (5.4 + 164.70 + 28 = 198.10 um), and a fifth of the row with half a channel at each end
 ((8 x 111.24 + 8 x 12) / 5 = 197.18 um). It rounds the height up to a multiple of 1.08 um (four rows of 0.27 um)
 and sets the width to five times the height. The row of partitions and seven channels is centred, and the band is
-what remains above the partitions.
+what remains above the partitions. Each channel is rounded down to whole sites, since a channel snapped from the die's
+origin would exceed 12 um by part of a site between partitions 3 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -472,19 +472,19 @@ what remains above the partitions.
 
    * - item
      - run 13
-     - next run
+     - runs 14 to 16
    * - channel between partitions
      - 8 um
-     - 12 um
+     - 11.988 um (12 um in whole sites)
    * - band, requested and placed
      - 24 and 24.3 um
      - 28 and 28.62 um
    * - row of partitions and channels
      - 945.92 um
-     - 973.92 um
+     - 973.84 um
    * - space at each end of the row
      - 13.04 um
-     - 9.84 um
+     - 9.88 um
    * - die
      - 972 x 194.4 um
      - 993.6 x 198.72 um
