@@ -63,7 +63,7 @@ top-timing:
 # reads.
 top-cts: top-place
 	$(TOP_STAMP) $(TOP_BUILD)/cts.stamp -o $(TOP_RESULTS)/4_cts.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/place.stamp \
-	  $(addprefix flow/cachalot_eir/,cts_prepare.tcl cts_repair.tcl shift_repair.tcl) -- \
+	  $(addprefix flow/cachalot_eir/,cts_prepare.tcl cts_repair.tcl clock_arrival.tcl shift_repair.tcl) -- \
 	  $(MAKE) --no-print-directory top-cts-run
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=cts TOP_TIMING_CORNERS="slow fast"

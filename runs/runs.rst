@@ -207,3 +207,39 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - see the record
      - 25,808
      - 4,165.6
+   * - Top closure 1, run 14
+     - global routing
+     - +20.2
+     - 0
+     - -5.0 (RSZ-0064)
+     - 0
+     - not run
+     - see the record
+     - see the record
+   * - Top closure 1, run 15
+     - global routing
+     - +18.0
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - see the record
+     - see the record
+   * - Top closure 1, run 16
+     - global routing
+     - -22.0
+     - -40.6
+     - -53.5 (RSZ-0064)
+     - 0
+     - not run
+     - see the record
+     - see the record
+   * - Top routing 3 (run 15)
+     - final report, before the ECO
+     - -39.1
+     - -727.3
+     - -34.6 (func FF)
+     - 0
+     - 0
+     - 27,246
+     - 4,272.5
