@@ -93,10 +93,16 @@ top-final: top-route
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
 # ECO ON THE ROUTED DATABASE
-# The shift stage repairs setup in the shift mode. The repair stage splits long clock leaves and repairs slew,
-# setup and hold on the extracted wires in the functional mode, then routes the changed nets again. The grid stage builds M8 and M9 again from the grid file, which a database routed before that file
-# changed needs. The final report and GDS are written from that database in the flow variant eco.
+# The shift stage repairs setup in the shift mode. The repair stage repairs setup and hold on the extracted wires in
+# the functional mode, and can split long clock leaves and repair slew first, then routes the changed nets again.
+# The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
+# The final report and GDS are written from that database in the flow variant eco.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
+
+# Splitting the long clock leaves and the slew repair are off: on run 15 they changed 2,438 cells, and the incremental
+# global routing of their 11,247 nets had not converged after 45 minutes. Setup and hold repair alone changed 927.
+TOP_ECO_SPLIT_LEAVES ?= 0
+TOP_ECO_REPAIR_DESIGN ?= 0
 
 top-eco: top-final
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
@@ -114,7 +120,8 @@ top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_SPLIT_LEAVES=$(TOP_ECO_SPLIT_LEAVES) ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -25,7 +25,8 @@ set changed {}
 # clock slews of 150 to 370 ps. Such a net is cut by position into parts of at most 50 um, and each part gets a copy
 # of the net's buffer at its centre.
 set micron [$block getDbUnitsPerMicron]
-set span_limit [expr {60 * $micron}]
+set split_leaves [expr {![info exists ::env(ECO_SPLIT_LEAVES)] || $::env(ECO_SPLIT_LEAVES)}]
+set span_limit [expr {($split_leaves ? 60 : 100000) * $micron}]
 set part_width [expr {50 * $micron}]
 set split 0
 foreach net [$block getNets] {
@@ -109,7 +110,9 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/global_route.tcl
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
 report_worst_slack -max
