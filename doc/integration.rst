@@ -4,9 +4,65 @@ Cachalot-EIR integration notes
 
 Cachalot-EIR serves eight egress pipes of the switch. It takes one request per pipe and cycle from the next-hop stage
 on its north edge and returns one result per request four cycles later to the rewrite pipeline on its south edge.
-Software loads its tables through a 32-bit register port on the west edge. The block is 972 x 194.4 um, with the
-eight lookup partitions in one row along the south and a band of shared logic across the north. These notes give what
-the chip needs from its neighbours and from software. Ports and registers are specified in *Cachalot-EIR interface*.
+Software loads its tables through a 32-bit register port on the west edge. The block is 993.6 x 198.72 um, with the
+eight lookup partitions in one row along the south and a band of shared logic across the north (*Cachalot-EIR
+specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
+
+Measured figures in these notes come from run 15, the best routed top so far, as it stood before its ECO stage (record
+"Top routing 3"), unless another run is named. Figures after that stage are not available yet.
+
+
+Outline and pins
+================
+
+The outline is 993.6 x 198.72 um (197,448 um2). The partitions stand between y = 5.4 and 170.1 um and the band fills
+the rest up to the north edge. Pin positions below are those of run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - edge
+     - pins
+     - layer
+     - position
+   * - north
+     - ``clk``, ``req_valid``, ``req_data`` (473)
+     - M5
+     - ``clk`` at x = 496.8 um. Pipe k's request pins lie above partition k, with ``req_valid[k]`` at its middle.
+   * - south
+     - ``res_valid``, ``res_data`` (456)
+     - M5
+     - Pipe k's result pins lie below partition k.
+   * - west
+     - ``reg_*``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk0`` to ``scan_clk3``, ``scan_in``, ``scan_out``
+       (160)
+     - M4
+     - Beside the band, from y = 170.1 to 197.9 um
+   * - east
+     - none
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - layers
+     - top
+     - partitions
+   * - signals
+     - M2 to M7, clocks M4 to M7
+     - M2 to M6
+   * - supplies
+     - M1 and M2 rails with M5 and M6 straps in the band and channels, M7 to M9 over the whole outline
+     - M1 and M2 rails, M5 straps and the M6 straps that are the partition's supply pins
+
+M8 and M9 carry only the supply straps that the bumps land on, so the block uses every layer up to M9 and its
+abstract obstructs M1 to M9 over the whole outline. Chip signals do not route over the block on any of these layers.
+
+The top's views in the build were last written from run 13, on its 972 x 194.4 um outline (record "Top sign-off 2").
+They must be written again from run 15 before the chip uses them (see `Hand-off views`_).
 
 
 Clocks and modes
@@ -14,19 +70,22 @@ Clocks and modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 22 18 12 48
 
    * - clock
+     - pin
      - period
      - notes
    * - ``clk``
+     - north, M5
      - 833 ps
-     - Core clock, pin at the middle of the north edge. Functional insertion delay at most 595 ps at each corner, to
-       balance with the neighbours.
+     - Core clock
    * - ``reg_clk``
+     - west, M4
      - 5.0 ns
      - Register port, asynchronous to ``clk``
    * - ``scan_clk0`` to ``scan_clk3``
+     - west, M4
      - 4.0 ns
      - Shift clocks of pairs 0 to 3, from one tester timing set rising at 0, 1, 2 and 3 ns. Asynchronous to ``clk``.
 
@@ -49,6 +108,88 @@ Clocks and modes
 
 The clock multiplexers at the root select by ``test_mode`` and are not glitch-free. Change ``test_mode`` only while
 the clocks are stopped or both resets are asserted.
+
+Insertion delay
+---------------
+
+The neighbours balance their clocks against the block's registers, and the port budgets count from the mean arrival
+at them (see `Port timing`_). The limit is 595 ps from the pin at each corner (*Cachalot-EIR specification*, section
+Insertion budget). The flow's timing of run 15 before its ECO stage (``make top-timing``) gives these arrivals of
+the rising edge after the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - arrival
+     - SS
+     - FF
+   * - ``clk`` at the band's 4,634 registers
+     - 482.8 to 621.8 ps, mean 564.3 ps
+     - 331.9 to 462.1 ps, mean 390.9 ps
+   * - ``clk`` at the partitions' clock pins
+     - 215.2 to 282.8 ps
+     - 153.9 to 216.7 ps
+   * - ``clk`` at the partitions' registers (estimate)
+     - about 459.5 to 527.0 ps
+     - about 310.8 to 373.6 ps
+   * - ``reg_clk`` at the register port's 89 registers
+     - 522.7 to 525.7 ps, mean 523.7 ps
+     - 380.3 to 383.2 ps, mean 381.3 ps
+
+The partitions' registers are estimated as the clock pin plus the insertion inside the partition from its view,
+244.2 ps at SS and 156.9 ps at FF. Partitions 2 and 3 have the latest clock pins (280.9 and 282.8 ps at SS) and
+partitions 4 to 7 the earliest (215.2 to 220.3 ps). The latest band register, ``u_maint_bus/mnt_cmd_data[80]`` at the
+end of the west bus stage's clock leaf, is over the limit at SS (see `Open items`_).
+
+Shift clocks
+------------
+
+Pair j is partitions 2j and 2j+1 with the top logic in their region, and it shifts on ``scan_clk<j>``. The register
+port and both ends of the top's chains shift on ``scan_clk0`` through the register port's own multiplexer. The tester
+keeps the four shift clocks 1.0 ns apart, so that about a quarter of the flops switch at each edge, and each pair must
+arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). Run 15 before its ECO
+stage gives these arrivals after each clock's own edge at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 20 20 22
+
+   * - pair
+     - partitions
+     - clock, edge
+     - partition clock pins, SS
+     - partition clock pins, FF
+     - band registers, SS (mean)
+   * - 0
+     - 0, 1
+     - ``scan_clk0``, 0 ns
+     - 433.7, 432.8 ps
+     - 322.2, 321.4 ps
+     - 660.7 ps over 537
+   * - 1
+     - 2, 3
+     - ``scan_clk1``, 1 ns
+     - 504.8, 506.7 ps
+     - 381.4, 383.3 ps
+     - 804.3 ps over 3,684
+   * - 2
+     - 4, 5
+     - ``scan_clk2``, 2 ns
+     - 422.7, 423.6 ps
+     - 310.7, 311.5 ps
+     - 713.4 ps over 145
+   * - 3
+     - 6, 7
+     - ``scan_clk3``, 3 ns
+     - 419.4, 419.8 ps
+     - 307.1, 307.4 ps
+     - 701.4 ps over 357
+
+Taking each pair's arrival as the mean of its two partition clock pins, as the project's clock check does, pairs 1, 2
+and 3 follow the pair before them by about 1073, 917 and 996 ps at SS and 1061, 929 and 996 ps at FF, within the
+0.15 ns. These offsets are worked out from the table, since the clock check has not been run on run 15. On run 13 it
+measured 1001.6, 966.3 and 1008.0 ps at SS and 1000.3, 972.0 and 1006.6 ps at FF (record "Own checks 2").
 
 
 Resets
@@ -117,11 +258,48 @@ Minimum delays on the budgeted ports are 0 ps, so the neighbours need no extra h
 Scan and memory test
 ====================
 
-- Full scan with 34 chains. Chains 4k to 4k+3 run through partition k and chains 32 and 33 through the top, all
-  between ``scan_in[i]`` and ``scan_out[i]``. At each level the chains are within 5% of each other in length.
-- A partition's chains stay in its pair. The top's chains pass through all four pair regions, with a lockup latch
-  wherever they move from one pair's shift clock to another's.
-- The tester must keep the four shift clocks 1.0 ns apart, so that a quarter of the flops switch at each edge.
+The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 4k to 4k+3 are partition k's chains
+0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
+follow are in *Cachalot-EIR specification*, section Test. The top's chains are those of run 15 and the partition's
+those of record "Partition routing 3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 12 18 26
+
+   * - chains
+     - shift clock
+     - flops
+     - lockup latches
+     - ``scan_out``
+   * - 4k
+     - ``scan_clk<j>`` of partition k's pair
+     - 1,191
+     - none
+     - inverted
+   * - 4k+1, 4k+2, 4k+3
+     - ``scan_clk<j>`` of partition k's pair
+     - 1,190
+     - none
+     - true
+   * - 32
+     - ``scan_clk0`` at both ends
+     - 2,353
+     - 8
+     - inverted
+   * - 33
+     - ``scan_clk0`` at both ends
+     - 2,352
+     - 8
+     - true
+
+The scan flops (SDFHx1) have only an inverting output, so a chain of odd length delivers its ``scan_in`` data
+inverted at ``scan_out``. The test patterns must expect this on chains 4k and 32.
+
+- Each top chain leaves the register port's clock for pairs 0, 1, 2 and 3 in turn and comes back the same way, with a
+  lockup latch at each of the eight changes of clock (16 in all).
+- Each top chain also begins with a latch (``scan_lockup_head_32``, ``scan_lockup_head_33``) on its first flop's
+  clock. It is not counted in the lengths above, and the tester applies ``scan_in`` as it would without it.
 - In test mode the SRAMs are disabled, so shifting leaves their contents alone. The stashes, profiles and enables are
   scan flops and are lost.
 - Memory BIST runs March C- on all 32 SRAMs through the register port (``BIST_CTRL``), leaves all buckets and
@@ -131,15 +309,52 @@ Scan and memory test
 Power
 =====
 
-- One supply, VDD and VSS, with no power gating. The block expects bumps on a 50 um grid over its whole area, VDD and
-  VSS alternating, which land on its M8 and M9 straps (76 bump sites). The straps are 1.6 um wide and alternate
-  every 2.7 um, so a 16 um pad covers about three straps of its net.
-- The block routes signals up to M7 and power on M7 to M9. Its M8 and M9 carry the bump straps, so chip signals do
-  not cross it. Inside, the top's M7 straps join each partition's M6 supply straps.
-- The static IR drop inside the block, from the bumps to the cells, is held to 2.4% at the simulated power, 1.8% in
-  the top's grid and 0.6% in each partition. The chip's share above the bumps is not counted in it.
-- The 32 SRAMs take about 96 mW when all pipes look up each cycle and about 10 mW in shift (estimate). The logic's
-  power is given by the IR runs of the full-rate and shift workloads.
+The block has one supply, VDD and VSS, with no power gating. The chip's bumps land directly on the block's M9 straps,
+VDD and VSS alternating on a 50 um grid over the whole outline (*Cachalot-EIR specification*, section Power). Inside,
+the top's M7 straps join each partition's M6 supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - bump centres
+     - x = 25 + 50i um (i = 0 to 19) and y = 15 + 50j um (j = 0 to 3) from the block's lower left corner
+   * - bumps
+     - 80, VDD where i + j is even (40) and VSS elsewhere (40)
+   * - pad
+     - 16 um, over about three M9 straps of its net
+   * - IR sources
+     - Up to five points 3.6 um apart on each M9 strap of the bump's net under its pad, 590 points a net on run 15
+
+The IR analysis takes the bumps as ideal sources, so the chip's drop above the bumps is not counted in the block's
+limit. The specification's limit is 3% at 1.25 times the power of each workload, and at the simulated power it is
+divided as follows (*Cachalot-EIR specification*, section Power). The top's IR drop has not been run on run 15's
+outline and 80 bumps. The last measured figures are those of run 13, on 76 bumps, and every figure here rests on the
+SRAM's typical-only view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 16 24
+
+   * - level
+     - share
+     - full-rate
+     - shift
+     - run
+   * - top, bumps to the partitions' M6 pins
+     - 1.8%
+     - 1.50% VDD, 1.56% VSS
+     - 0.49% VDD, 0.48% VSS
+     - run 13 with its grid stage (record "Top sign-off 2")
+   * - partition, M6 pins to the cells
+     - 0.6%
+     - 0.30%
+     - 0.10%
+     - record "Partition ECO 1"
+
+The same run 13 sign-off put the whole block at 305.8 mW in the full-rate workload and 99.8 mW in shift (estimate).
 
 
 What the block expects of its neighbours
@@ -240,3 +455,57 @@ The target fails if a file is missing or empty, if an abstract is older than its
 
 ``make flat-timing CHECKS_FROM_HANDOFF=1`` times the flat block from the folder's netlists, SPEF and SDC instead of
 the build results. It reads the kit's cell libraries and no timing model of either level.
+
+
+Open items
+==========
+
+The block is not signed off. Run 15 has had a partial sign-off run of its slack, clock and electrical checks before
+its ECO stage (record "Top routing 3"), and the other checks have not been run on it. These misses are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item
+     - figure
+     - run
+   * - setup, functional, SS
+     - -39.1 ps on 48 endpoints, from the west bus stage to ``u_partition_0``'s ``mnt_cmd_data`` pins
+     - run 15 before its ECO
+   * - hold, functional
+     - -34.6 ps at FF on 139 endpoints and -18.3 ps at TT, from the register port's core side to the control registers
+     - run 15 before its ECO
+   * - output hold, functional, FF
+     - -0.1 ps on 2 result ports, worst at ``res_data[381]``
+     - run 15 before its ECO
+   * - output setup, shift, SS
+     - -11.0 ps at ``scan_out[23]``
+     - run 15 before its ECO
+   * - hold, shift, FF
+     - -5.4 ps on 63 paths from ``req_data`` to ``u_partition_0``
+     - run 15 before its ECO
+   * - functional insertion delay, at most 595 ps
+     - 621.8 ps at SS at ``u_maint_bus/mnt_cmd_data[80]``
+     - run 15 before its ECO
+   * - partition clock pins, within 25 ps
+     - 67.5 ps at SS and 62.8 ps at FF
+     - run 15 before its ECO
+   * - port skew of the request samplers, at most 41.65 ps
+     - 52.8 ps at SS, 51.5 ps at TT and 50.7 ps at FF (``gen_lookup_sample[4]`` early)
+     - run 15 before its ECO
+   * - clock slew at TT, at most 60 ps
+     - 55 of 4,723 clock pins, worst 304.3 ps at ``u_maint_bus/mnt_cmd_data[80]``
+     - run 15 before its ECO
+   * - data slew, at most 320 ps
+     - 741 pins at SS (worst 480.8 ps), 13 at TT and 2 at FF, on the maintenance bus's upstream path
+     - run 15 before its ECO
+   * - buffer at the clock port
+     - ``clk`` drives the four root multiplexers with no buffer between
+     - run 15 before its ECO
+   * - flat timing of the whole block
+     - Not run on run 15. On run 13 setup -135.8 ps at SS, hold -30.9 ps at FF and shift hold -680.7 ps at SS.
+     - run 13
+   * - partition clock slew at TT, at most 60 ps
+     - 64.8 ps on 1 of 4,761 clock pins
+     - record "Partition ECO 1"

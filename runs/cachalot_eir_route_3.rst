@@ -1,0 +1,84 @@
+Top routing 3: run 15 routed, and its ECO
+=========================================
+
+Run 15 (record "Top closure 1") went to detailed routing from its global routing database (setup +18.0 ps and hold
++15.0 ps on estimated wires, no overflow), in its own work folder (``TOP_WORK=build/orfs_s8b``) with the flow of
+commit bcd2840 and twelve routing threads. Detailed routing converged in 42 minutes::
+
+    [INFO DRT-0199]   Number of violations = 16689.
+    [INFO DRT-0199]   Number of violations = 3844.
+    [INFO DRT-0199]   Number of violations = 3216.
+    [INFO DRT-0199]   Number of violations = 364.
+    [INFO DRT-0199]   Number of violations = 76.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 16.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Run 13 started from 20,260 violations on the narrower band.
+
+Before the ECO
+--------------
+
+The flow's own timing of the routed database (``make top-timing``, one corner a session) and a partial sign-off run
+(``--only slack,clocks,electrical``) on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run 13 (grid stage)
+     - run 15, before the ECO
+   * - setup, func SS
+     - -135.0 ps, 315 endpoints
+     - -39.1 ps, 48 endpoints
+   * - hold, func FF
+     - -11.7 ps, 8 endpoints
+     - -34.6 ps, 139 endpoints
+   * - hold, shift (scan inputs)
+     - -680.0 ps SS, -531.1 ps FF
+     - met; -5.4 ps at FF on 63 request paths
+   * - output setup, shift SS
+     - -89.0 ps (``scan_out[24]``)
+     - -11.0 ps (``scan_out[23]``)
+   * - pulse width
+     - -3.4 ps
+     - met
+   * - data slew over 320 ps, SS
+     - 719 pins
+     - 741 pins
+   * - clock pins over 60 ps, TT
+     - 53
+     - 55 (worst 304.3 ps)
+   * - port skew of the request samplers
+     - 44.7 ps
+     - 52.8 ps
+   * - cell area
+     - 4,165.6 um2
+     - 4,272.5 um2
+
+The worst setup path now runs from the west bus stage to ``u_partition_0``'s ``mnt_cmd_data`` pins. The hold
+misses at FF run from the register port's core-side registers at the west end of pair 0's clock leaf to the control
+registers on pair 1's leaf, which the routed tree reaches about 120 ps later at FF.
+
+The long clock leaves stayed. The tree builder's clusters of 24 sinks hold the 30 um limit for most registers, but a
+sink far from the rest of its pair (a request sampler in its own fence, a synchronizer, a lockup latch) still joins
+the nearest cluster, whose net then spans up to 198 um (``clknet_leaf_0_clock_tap_leaf_0_net``, with register-port
+flops from x = 85 to 283 um, and ``clknet_leaf_12_clock_tap_leaf_3_net``, with samplers 6 and 7 at 790 and 913 um).
+
+The ECO
+-------
+
+The repair stage as it stood (leaf splitting, slew repair, setup and hold repair) changed 2,438 cells on run 15:
+31 leaf buffer copies, the slew repair's buffers, 503 resized cells and 598 hold buffers. On the changed nets its
+setup estimate went from -39.1 to -148.1 ps before repair and ended at -113.7 ps, since the new clock parts and
+buffers had no extracted wires. Its incremental global routing of 11,247 nets (those of the changed cells and of the
+6,623 cells beside them) had not converged after 45 minutes, and it was stopped.
+
+With leaf splitting and slew repair switched off (``TOP_ECO_SPLIT_LEAVES`` and ``TOP_ECO_REPAIR_DESIGN``), the repair
+on extracted wires took setup from -39.1 to +15.7 ps with resizing, and hold to +8.1 ps with 745 hold buffers::
+
+    [INFO RSZ-0032] Inserted 745 hold buffers.
+    worst slack max 15.65
+    worst slack min 8.07
+    [INFO FLW-0961] 927 changed cells, 2638 cells beside them, 4514 nets routed again
