@@ -41,8 +41,15 @@ set_output_delay {*}$register_port -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan data
-set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# The top's chains begin with a latch on the register port's clock, so their scan inputs count from reg_clk.
+set partition_scan_inputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend partition_scan_inputs scan_in\[$chain\]
+}
+set_input_delay {*}$core -max 100 [get_ports $partition_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $partition_scan_inputs]
+set_input_delay {*}$register_port -max 100 [get_ports {scan_in[32] scan_in[33]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[32] scan_in[33]}]
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Nothing samples the scan pins in the functional mode, and their wires run the length of the block to the west

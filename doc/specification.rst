@@ -446,7 +446,10 @@ The shares below come from the routed top of run 13 and the routed partition it 
 
 In run 13 the latest partition register was 524.1 ps after ``clk``, from the latest partition clock pin at 246.2 ps
 (``u_partition_3``) and 277.9 ps inside from the partition's view, which leaves 70.9 ps. The band registers reached
-619.2 ps at the end of one long clock leaf (``u_maint_bus/mnt_cmd_data[34]``), over the limit.
+619.2 ps at the end of one long clock leaf (``u_maint_bus/mnt_cmd_data[34]``), over the limit. In run 15 (record "Top
+routing 3") the band registers reached 587.5 ps at SS and the latest partition register 542.4 ps, both within the
+limit, but the partition clock pins spread over 64.3 ps, since pair 1's routed trunk came out slower than the other
+three.
 
 The trunks stay on M6. On M4, or with the flow's default clock wire model, the trunk to partitions 0 and 7 takes
 343 to 434 ps (estimate), which is why the trunk layer is fixed and checked by the floorplan script.
@@ -455,7 +458,7 @@ Floorplan
 =========
 
 The block is a 5:1 rectangle of 993.6 x 198.72 um. The eight partitions of 111.24 x 164.70 um sit in one row along
-the south edge with plain channels of 11.988 um between them (12 um rounded down to whole sites of 0.054 um), above a strip of 5.4 um for the result-port buffers, and the
+the south edge with plain channels of at most 12 um between them (12 um less one track, rounded down to whole sites), above a strip of 5.4 um for the result-port buffers, and the
 top band takes the 28.62 um above them across the north edge. Channels are at most 12 um wide, and the outline is at
 most 200,000 um2.
 
@@ -464,7 +467,9 @@ The floorplan script takes the height as the larger of two figures, the south st
 ((8 x 111.24 + 8 x 12) / 5 = 197.18 um). It rounds the height up to a multiple of 1.08 um (four rows of 0.27 um)
 and sets the width to five times the height. The row of partitions and seven channels is centred, and the band is
 what remains above the partitions. Each channel is rounded down to whole sites, since a channel snapped from the die's
-origin would exceed 12 um by part of a site between partitions 3 and 4.
+origin would exceed 12 um by part of a site between partitions 3 and 4. The macro placer then puts each partition on
+the 48 nm track grid of M4 and M5, which widened two channels of run 15 to 12.024 um, so the script keeps one track in
+hand and the channels come out at 11.928 to 11.976 um.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +480,7 @@ origin would exceed 12 um by part of a site between partitions 3 and 4.
      - runs 14 to 16
    * - channel between partitions
      - 8 um
-     - 11.988 um (12 um in whole sites)
+     - 11.976 to 12.024 um (12 um in whole sites, then snapped to tracks)
    * - band, requested and placed
      - 24 and 24.3 um
      - 28 and 28.62 um
