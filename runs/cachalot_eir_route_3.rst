@@ -82,3 +82,15 @@ on extracted wires took setup from -39.1 to +15.7 ps with resizing, and hold to 
     worst slack max 15.65
     worst slack min 8.07
     [INFO FLW-0961] 927 changed cells, 2638 cells beside them, 4514 nets routed again
+
+Its routing of the changed nets then stopped in the second iteration, with 1,238 violations left::
+
+    [INFO DRT-0199]   Number of violations = 11793.
+    [INFO DRT-0199]   Number of violations = 1238.
+    [ERROR DRT-1231] Pin u_maint_bus/rsp_data\[91\]$_DFF_P_/SI does not have access point
+
+The pin is a scan input of a flop that the repair did not touch, as in the two incremental tries of record "Top ECO
+1". Routing the nets of the cells beside each changed cell again (2 um either side, in the same row) did not prevent
+it, so the neighbours above and below are the next candidates. This is the third different incremental ECO route
+that stopped on DRT-1231. The ECO has no routed result, and sign-off judged run 15 before its ECO (record "Top
+sign-off 3").

@@ -243,3 +243,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0
      - 27,246
      - 4,272.5
+   * - Top routing 3, ECO (run 15)
+     - repair done, routing stopped (DRT-1231)
+     - +15.7 (before routing)
+     - see the record
+     - +8.1 (before routing)
+     - 0
+     - 1,238 at its second iteration
+     - see the record
+     - see the record
+   * - Top sign-off 3 (run 15 before its ECO)
+     - whole sign-off
+     - -39.1
+     - -425.8
+     - -34.6 (func FF), -5.4 (shift FF)
+     - 0
+     - 0 (400 of 2,000 windows)
+     - 27,246
+     - 4,272.5

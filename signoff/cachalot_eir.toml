@@ -65,21 +65,14 @@ registers = ["u_insert_engine.after_write"]
 reason = "synthesis replaces after_write's bit 0, which every assignment sets to 1, by a constant"
 
 # CROSSINGS
-# The scan pins are timed against clk in the functional mode, where they carry no data. A chain that starts or ends
-# on a register-port flop therefore shows a crossing from or to them, which comes first here.
+# The scan outputs are timed against clk in the functional mode, where they carry no data. A chain that ends on a
+# register-port flop therefore shows a crossing to them, which comes first here.
 [[crossing]]
 scheme = "other"
 from = ["u_reg_bridge.*", "u_sync_port_reset.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries no data in the functional mode"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["scan_lockup_head_32", "scan_lockup_head_33"]
-modes = ["func"]
-reason = "scan_in carries no data in the functional mode; in shift the head latch takes it on its chain's shift clock"
 
 [[crossing]]
 scheme = "reset"

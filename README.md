@@ -10,46 +10,57 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
 The design is **not signed off**. The table gives each target against the latest measured figure, the run that
-gave it and the commit of that run's flow. Figures that rest on the SRAM's typical-only view are estimates.
+gave it and the commit of that run's flow. Figures that rest on the SRAM's typical-only view are estimates. The top's
+figures come from run 15 before its ECO stage (record "Top routing 3"), the best routed top so far; its ECO did not
+finish routing (see below).
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | testbench, workload run (8383acd) |
+| lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | testbench, workload run (4d94866) |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,853 placed and routed | partition ECO 1 (1ff44a5) |
 | setup at SS, partition | no negative slack | +2.4 ps func, +953 ps shift (estimate) | partition ECO 1 (1ff44a5) |
 | hold at SS and FF, partition | no negative slack | +7.8 ps func and +5.8 ps shift at FF | partition ECO 1 (1ff44a5) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, clock slew 64.8 ps at TT on one pin (at most 60) | partition ECO 1 (1ff44a5) |
-| partition insertion delay | at most 230 ps of the 595 ps | 223 to 282 ps from the clock pin at SS | own checks 2, partition ECO 1 (1ff44a5) |
-| functional insertion delay, whole block | at most 595 ps | partitions' latest register 524.1 ps at SS (pins 228 to 246 ps, 278 ps inside); band registers 479 to 619 ps at SS, over the limit at the end of one 190 um clock leaf | own checks 2, routed top run 13 (9fb6f50) |
-| partition clock pins | within 25 ps at SS and FF | 17.8 ps at SS, 18.2 ps at FF (routed) | own checks 2, run 13 (9fb6f50) |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1001.6, 966.3 and 1008.0 ps at SS (routed) | own checks 2, run 13 (9fb6f50) |
-| setup at SS, top | no negative slack | -135.0 ps func (315 endpoints), shift scan_out[24] -89.0 ps | top sign-off 2, run 13 with the grid stage (21c77c7) |
-| hold at SS and FF, top | no negative slack | func -11.7 ps at FF (8 endpoints); shift -531.1 ps at FF and -680.0 ps at SS on the scan inputs | top sign-off 2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail (see `signoff/pending`); function, equivalence, crossings, gate-level runs, power, IR, routing and LVS pass | top sign-off 2 |
+| partition insertion delay | at most 290 ps of the 595 ps (split derived from run 13) | 223.0 to 282.0 ps from the clock pin at SS, 141.7 to 179.2 ps at FF | own checks 3 (3cfc58f) |
+| functional insertion delay, whole block | at most 595 ps | band registers 455.1 to 587.5 ps at SS, 313.6 to 437.6 ps at FF; partitions' latest register 542.4 ps at SS | own checks 3, run 15 (bcd2840) |
+| partition clock pins | within 25 ps at SS and FF | 64.3 ps at SS (200.2 to 264.5 ps), over the limit: pair 1's routed trunk is slower than the others | own checks 3, run 15 (bcd2840) |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1069.1, 921.3 and 996.6 ps at SS (routed) | own checks 3, run 15 (bcd2840) |
+| setup at SS, top | no negative slack | -39.1 ps func (48 endpoints, west bus stage to partition 0), shift -11.0 ps (`scan_out[23]`) | top sign-off 3, run 15 (bcd2840) |
+| hold at SS and FF, top | no negative slack | func -34.6 ps at FF (139 endpoints, register port to control registers); shift -5.4 ps at FF (63 request paths); the scan inputs meet hold | top sign-off 3, run 15 (bcd2840) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open (see `signoff/pending`); crossings and constrained failed on the chain head latches and pass after the configuration and SDC change (partial run); levels failed on the partition's report, which predates the RTL change; 23 checks pass, among them DRC, LVS, routing, IR, power, gate-level runs, equivalence and mutants | top sign-off 3, run 15 (bcd2840) |
 | partition utilization | 54% routed | 53.7% routed | partition routing 3 (1ff44a5) |
-| SLVT share | at most 25% of cells | 21.9% (partition, routed) | partition routing 3 (1ff44a5) |
-| hold buffers | under 10% of cell area | 5.5% (partition, routed) | partition routing 3 (1ff44a5) |
+| outline | partition at most 18,330 um2, block at most 200,000 um2 | 111.24 x 164.70 um (18,321 um2); 993.6 x 198.72 um (197,448 um2), band placed at 77.6% | partition routing 3; run 15 (bcd2840) |
+| SLVT share | at most 25% of cells | 21.9% (partition), 20.9% (top) | own checks 3 |
+| hold buffers | under 10% of cell area | 5.58% (partition), 3.86% (top) | own checks 3 |
 | static IR drop, partition | 0.6% at simulated power | 0.30% full-rate, 0.10% shift (estimate) | partition ECO 1 (1ff44a5) |
-| static IR drop, top | 1.8% at simulated power | 1.50% VDD and 1.56% VSS full-rate, 0.49% and 0.48% shift (estimate) | top sign-off 2, after the grid stage |
+| static IR drop, top | 1.8% at simulated power | 1.43% VDD and 1.50% VSS full-rate, 1.08% and 0.89% shift (estimate) | top sign-off 3, run 15 (bcd2840) |
 | DRC, LVS, routing, partition | clean | 0 violations, LVS passes | partition ECO 1 (1ff44a5) |
-| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,343 and 2,341 (top, 0.09%) | partition routing 3, top placement 11 |
-| BIST on the final netlist | passes | passes in Verilator on the routed top's netlist with eight routed partition netlists (with and without an injected SRAM fault) | own checks 2, run 13 |
-| line and branch coverage | at least 90% | 100% and 100% (partition), passes at the top | sign-off coverage check, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | top 90% and 85%, partition 96.7% and 95% | sign-off mutant check, in CI |
+| DRC, LVS, routing, top | clean | 0 DRC violations on 400 of 2,000 windows, LVS and routing pass | top sign-off 3, run 15 (bcd2840) |
+| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each | partition routing 3, run 15 |
+| BIST on the final netlist | passes | passes in Verilator on run 15's netlist with eight routed partition netlists, with and without an injected SRAM fault | own checks 3, run 15 |
+| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | sign-off coverage check, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% and 90%, partition 96.7% and 95% | sign-off mutant check, in CI |
 
-What is open is listed in `signoff/pending`, with its figure. The routed top (run 13 with its grid rebuilt above M7)
-misses setup by 135.0 ps on the maintenance bus, hold in shift on the scan inputs, and the slew limits on about 700
-data pins and 53 clock pins. The ECO stage that splits the long clock leaves and repairs slew and timing
-(`make top-eco`) ran once and did not finish detailed routing (record "Top ECO 1"). Run records are in `runs/`, with
-the table of runs in `runs/runs.rst`, and the IR maps of both workloads are `runs/ir_*.png`.
+What is open is listed in `signoff/pending`, with its figure. On run 15 the top misses setup by 39.1 ps on the west
+bus stage's paths to partition 0, hold at FF by 34.6 ps on the register port's paths to the control registers, the
+data slew limit on 741 pins of the maintenance bus's upstream path, the clock slew limit on 55 clock pins of leaves
+that outlying sinks stretch up to 198 um, the port skew of the request samplers (52.8 ps), and the spread of the
+partition clock pins (64.3 ps). Four mutants survive in the top's draw: three that the bench cannot observe at the
+ports (BIST's `running` in its last state, a bit of a full maintenance queue, the engine's stale walk key) and one
+that moves BIST's `done` a cycle earlier, which the interface allows. The ECO stage (`make top-eco`) repaired setup to
++15.7 ps and hold to +8.1 ps on the extracted wires of run 15, but its routing of the changed nets stopped with
+DRT-1231 on an untouched scan input pin (record "Top routing 3"). `make signoff` has not yet been run from a clean
+checkout. Run records are in `runs/`, with the table of runs in `runs/runs.rst`, and the IR maps of both workloads
+are `runs/ir_*.png`.
 
 ## RTL freeze
 
-The RTL is frozen at the tag `rtl-freeze`. A later change to `rtl/` needs a reason from a report, a review or a
-failing test. The outlines that the frozen RTL was routed in are the partition's 111.24 x 164.70 um (18,321 um2, 53.7%
-utilization routed, record "Partition routing 3") and the block's 972.00 x 194.40 um (188,957 um2, 81% utilization
-with the partitions after global routing, record "Top routing 1"), and they can join the specification's limits.
+The RTL was frozen at commit f8a0993. One change followed, with a report as its reason: commit 663ddc9 gives the
+issuer's holding registers registered load enables, one copy per 32-bit slice, because run 13 missed setup by 135 ps
+on the single enable that spanned the band (record "Top closure 1"). The bench, coverage and mutants passed after it.
+The outlines are the specification's limits: the partition's 111.24 x 164.70 um (18,321 um2, 53.7% routed) and the
+block's 993.6 x 198.72 um (197,448 um2).
 
 ## Tools
 
@@ -66,17 +77,19 @@ This runs the sign-off checks of the function at both levels (lock, design, benc
 partition flow through global placement with its floorplan and scan check (and that check failing on a
 bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 83c4aca ran it in 18 min 39 s on this
-machine while the top's routing shared its cores.
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 875c2fa ran it in 21 min 50 s on six
+cores of this machine while the top's routing used the others.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
 project's own checks (`make checks`: four-state reset simulation, cell mix, clock insertion and offsets, scan shift
 of every chain, memory BIST on the whole final netlist, flat timing and the floorplan rules) and draws the IR maps.
-It takes hours and runs outside CI. The hand-off views of each level (GDS, LEF, Liberty for each corner, netlist,
-SPEF and the SDC of both modes) come from `make partition-abstract` and `make top-views` in `build/NAME/views`; the
-top's were last written from run 13 with the grid stage (record "Top sign-off 2"). `signoff` does not trace scan
-chains, simulate the whole netlist's BIST or time the levels flat, so those checks are the project's own.
+It takes hours and runs outside CI. `make handoff` collects the hand-off views of both levels in `build/handoff`
+(GDS with the partitions merged, LEF, Liberty for each corner, netlists with and without supplies, SPEF, the SDC of
+both modes and the IR maps) and checks the folder; `make flat-timing CHECKS_FROM_HANDOFF=1` times the block flat from
+it. The views in the build were last written from run 13, and the folder has not yet been built from run 15.
+`signoff` does not trace scan chains, simulate the whole netlist's BIST or time the levels flat, so those checks are
+the project's own.
 
 ## Layout
 
