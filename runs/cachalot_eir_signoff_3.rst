@@ -74,8 +74,9 @@ Figures
 -------
 
 * levels failed because the partition's sign-off report predates the change to ``rtl/maint_bus.sv``, which the
-  partition's configuration counts among its inputs. The partition's whole sign-off was started again on the same
-  partition database.
+  partition's configuration counts among its inputs. The partition's whole sign-off then ran again on the same
+  partition database (SIGNOFF OPEN, 28 checks pass, clocks open on the pending clock slew at TT), and a partial run
+  of the top's levels check is then open, as listed.
 * DRC ran on 400 of the die's 2,000 windows with 0 violations, 383,304 markers in the 16 rules that stock blocks
   break too, in 2,774 s.
 * Power 305.6 mW full-rate and 100.0 mW with the shift workload (estimates, typical-only SRAM view), the

@@ -21,14 +21,14 @@ finish routing (see below).
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,853 placed and routed | partition ECO 1 (1ff44a5) |
 | setup at SS, partition | no negative slack | +2.4 ps func, +953 ps shift (estimate) | partition ECO 1 (1ff44a5) |
 | hold at SS and FF, partition | no negative slack | +7.8 ps func and +5.8 ps shift at FF | partition ECO 1 (1ff44a5) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, clock slew 64.8 ps at TT on one pin (at most 60) | partition ECO 1 (1ff44a5) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, clock slew 64.8 ps at TT on one pin (at most 60); run again on the same database after the RTL change | partition ECO 1 (1ff44a5), top sign-off 3 |
 | partition insertion delay | at most 290 ps of the 595 ps (split derived from run 13) | 223.0 to 282.0 ps from the clock pin at SS, 141.7 to 179.2 ps at FF | own checks 3 (3cfc58f) |
 | functional insertion delay, whole block | at most 595 ps | band registers 455.1 to 587.5 ps at SS, 313.6 to 437.6 ps at FF; partitions' latest register 542.4 ps at SS | own checks 3, run 15 (bcd2840) |
 | partition clock pins | within 25 ps at SS and FF | 64.3 ps at SS (200.2 to 264.5 ps), over the limit: pair 1's routed trunk is slower than the others | own checks 3, run 15 (bcd2840) |
 | shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1069.1, 921.3 and 996.6 ps at SS (routed) | own checks 3, run 15 (bcd2840) |
 | setup at SS, top | no negative slack | -39.1 ps func (48 endpoints, west bus stage to partition 0), shift -11.0 ps (`scan_out[23]`) | top sign-off 3, run 15 (bcd2840) |
 | hold at SS and FF, top | no negative slack | func -34.6 ps at FF (139 endpoints, register port to control registers); shift -5.4 ps at FF (63 request paths); the scan inputs meet hold | top sign-off 3, run 15 (bcd2840) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open (see `signoff/pending`); crossings and constrained failed on the chain head latches and pass after the configuration and SDC change (partial run); levels failed on the partition's report, which predates the RTL change; 23 checks pass, among them DRC, LVS, routing, IR, power, gate-level runs, equivalence and mutants | top sign-off 3, run 15 (bcd2840) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open (see `signoff/pending`); crossings and constrained failed on the chain head latches and pass after the configuration and SDC change (partial run); levels failed on the partition's report, which predated the RTL change, and is open after the partition's sign-off ran again; 23 checks pass, among them DRC, LVS, routing, IR, power, gate-level runs, equivalence and mutants | top sign-off 3, run 15 (bcd2840) |
 | partition utilization | 54% routed | 53.7% routed | partition routing 3 (1ff44a5) |
 | outline | partition at most 18,330 um2, block at most 200,000 um2 | 111.24 x 164.70 um (18,321 um2); 993.6 x 198.72 um (197,448 um2), band placed at 77.6% | partition routing 3; run 15 (bcd2840) |
 | SLVT share | at most 25% of cells | 21.9% (partition), 20.9% (top) | own checks 3 |
@@ -77,8 +77,8 @@ This runs the sign-off checks of the function at both levels (lock, design, benc
 partition flow through global placement with its floorplan and scan check (and that check failing on a
 bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 875c2fa ran it in 21 min 50 s on six
-cores of this machine while the top's routing used the others.
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit f8e679a ran it in 19 min 33 s on six
+cores of this machine while sign-off runs used the others.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
