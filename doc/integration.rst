@@ -139,8 +139,9 @@ the rising edge after the clock pin.
 
 The partitions' registers are estimated as the clock pin plus the insertion inside the partition from its view,
 244.2 ps at SS and 156.9 ps at FF. Partitions 2 and 3 have the latest clock pins (280.9 and 282.8 ps at SS) and
-partitions 4 to 7 the earliest (215.2 to 220.3 ps). The latest band register, ``u_maint_bus/mnt_cmd_data[80]`` at the
-end of the west bus stage's clock leaf, is over the limit at SS (see `Open items`_).
+partitions 4 to 7 the earliest (215.2 to 220.3 ps). The latest band register is ``u_maint_bus/mnt_cmd_data[80]`` at
+the end of the west bus stage's clock leaf. The project's clock check, which judges the limit, reads the band's
+registers at 455.1 to 587.5 ps at SS and 313.6 to 437.6 ps at FF (record "Own checks 3"), within it.
 
 Shift clocks
 ------------
@@ -460,8 +461,8 @@ the build results. It reads the kit's cell libraries and no timing model of eith
 Open items
 ==========
 
-The block is not signed off. Run 15 has had a partial sign-off run of its slack, clock and electrical checks before
-its ECO stage (record "Top routing 3"), and the other checks have not been run on it. These misses are still open.
+The block is not signed off. Run 15 before its ECO stage had a whole sign-off run (record "Top sign-off 3") and the
+project's own checks (record "Own checks 3"). These misses are still open.
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +486,12 @@ its ECO stage (record "Top routing 3"), and the other checks have not been run o
    * - hold, shift, FF
      - -5.4 ps on 63 paths from ``req_data`` to ``u_partition_0``
      - run 15 before its ECO
-   * - functional insertion delay, at most 595 ps
-     - 621.8 ps at SS at ``u_maint_bus/mnt_cmd_data[80]``
-     - run 15 before its ECO
    * - partition clock pins, within 25 ps
-     - 67.5 ps at SS and 62.8 ps at FF
+     - 64.3 ps at SS and 59.8 ps at FF (the project's clock check)
      - run 15 before its ECO
+   * - channels between partitions, at most 12 um
+     - 12.02 um between partitions 0 and 1 and between 4 and 5
+     - run 15
    * - port skew of the request samplers, at most 41.65 ps
      - 52.8 ps at SS, 51.5 ps at TT and 50.7 ps at FF (``gen_lookup_sample[4]`` early)
      - run 15 before its ECO
@@ -504,8 +505,9 @@ its ECO stage (record "Top routing 3"), and the other checks have not been run o
      - ``clk`` drives the four root multiplexers with no buffer between
      - run 15 before its ECO
    * - flat timing of the whole block
-     - Not run on run 15. On run 13 setup -135.8 ps at SS, hold -30.9 ps at FF and shift hold -680.7 ps at SS.
-     - run 13
+     - functional setup -138.9 ps at SS into ``u_partition_0``, hold -34.6 ps at FF; shift setup -45.8 ps at SS and
+       hold -11.3 ps at FF
+     - run 15 before its ECO
    * - partition clock slew at TT, at most 60 ps
      - 64.8 ps on 1 of 4,761 clock pins
      - record "Partition ECO 1"

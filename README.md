@@ -46,13 +46,16 @@ What is open is listed in `signoff/pending`, with its figure. On run 15 the top 
 bus stage's paths to partition 0, hold at FF by 34.6 ps on the register port's paths to the control registers, the
 data slew limit on 741 pins of the maintenance bus's upstream path, the clock slew limit on 55 clock pins of leaves
 that outlying sinks stretch up to 198 um, the port skew of the request samplers (52.8 ps), and the spread of the
-partition clock pins (64.3 ps). Four mutants survive in the top's draw: three that the bench cannot observe at the
-ports (BIST's `running` in its last state, a bit of a full maintenance queue, the engine's stale walk key) and one
-that moves BIST's `done` a cycle earlier, which the interface allows. The ECO stage (`make top-eco`) repaired setup to
-+15.7 ps and hold to +8.1 ps on the extracted wires of run 15, but its routing of the changed nets stopped with
-DRT-1231 on an untouched scan input pin (record "Top routing 3"). `make signoff` has not yet been run from a clean
-checkout. Run records are in `runs/`, with the table of runs in `runs/runs.rst`, and the IR maps of both workloads
-are `runs/ir_*.png`.
+partition clock pins (64.3 ps). Two channels came out at 12.02 um, and the flat timing of the hierarchy misses setup
+by 138.9 ps at SS on the west bus stage's path into partition 0 (record "Own checks 3"). Four mutants survive in the
+top's draw: three that the bench cannot observe at the ports (BIST's `running` in its last state, a bit of a full
+maintenance queue, the engine's stale walk key) and one that moves BIST's `done` a cycle earlier, which the interface
+allows. The ECO stage (`make top-eco`) repaired setup to +15.7 ps and hold to +8.1 ps on the extracted wires of run
+15, but its routing of the changed nets stopped with DRT-1231 on an untouched scan input pin (record "Top routing 3").
+The flow at the current commit differs from run 15's in the floorplan's track margin for the channels and in the ECO's
+switches, so it does not rebuild run 15 exactly, and its ECO stage has not yet routed a database to the end. `make
+signoff` has not yet been run from a clean checkout. Run records are in `runs/`, with the table of runs in
+`runs/runs.rst`, and the IR maps of both workloads are `runs/ir_*.png`.
 
 ## RTL freeze
 
