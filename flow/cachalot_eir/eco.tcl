@@ -137,9 +137,10 @@ foreach inst $locked {
 check_placement
 
 # CHANGED NETS
-# Every net on a new, moved or resized cell is routed again, and so is every net of the cells beside such a cell,
-# whose pin access the new neighbour changes: left routed, an untouched scan enable pin next to a moved cell had no
-# access point in detailed routing (DRT-1231). The shift stage's nets come from its list.
+# Every net on a new, moved or resized cell is routed again, and so is every net of the cells beside such a cell
+# and in the rows above and below it, whose pin access the new neighbour changes: left routed, untouched scan pins
+# next to changed cells had no access point in detailed routing (DRT-1231), the last time with the cells of the same
+# row already routed again. The shift stage's nets come from its list.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -169,7 +170,7 @@ set reach [expr {2 * $micron}]
 set neighbours {}
 foreach inst $moved {
   set box [$inst getBBox]
-  for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+  for {set row [expr {[$box yMin] / $row_height - 1}]} {$row * $row_height < [$box yMax] + $row_height} {incr row} {
     if {![dict exists $rows $row]} {
       continue
     }
