@@ -80,8 +80,8 @@ This runs the sign-off checks of the function at both levels (lock, design, benc
 partition flow through global placement with its floorplan and scan check (and that check failing on a
 bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit f8e679a ran it in 19 min 33 s on six
-cores of this machine while sign-off runs used the others.
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 4e6183a ran it in 22 min 44 s on six
+cores of this machine while an ECO route used the others.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
