@@ -94,3 +94,15 @@ The pin is a scan input of a flop that the repair did not touch, as in the two i
 it, so the neighbours above and below are the next candidates. This is the third different incremental ECO route
 that stopped on DRT-1231. The ECO has no routed result, and sign-off judged run 15 before its ECO (record "Top
 sign-off 3").
+
+A fourth try also routed again the nets of the cells in the rows above and below each changed cell (927 changed
+cells, 3,984 beside them, 6,367 nets). It stopped at the same pin in the same place::
+
+    [INFO DRT-0199]   Number of violations = 15042.
+    [INFO DRT-0199]   Number of violations = 1612.
+    [ERROR DRT-1231] Pin u_maint_bus/rsp_data\[91\]$_DFF_P_/SI does not have access point
+
+Since the same pin fails whatever wires are removed around it, the block to its access is most likely a cell that
+the repair placed beside the flop, not a wire. That was not checked before the records were written. The next try
+should look at the cells legalized next to ``u_maint_bus/rsp_data[91]`` and keep new cells a site away from
+existing pins (placement padding in the ECO's legalization).
