@@ -130,6 +130,17 @@ set tap_y [expr {$band_bottom + 3 * $row_height}]
 create_ndr -name clock_trunk -width {*1} -spacing {*2}
 set trunk_master BUFx16f_ASAP7_75t_SL
 set trunk_nets {}
+
+# ROOT BUFFER
+# The clk port drives one buffer in the top row beside the root multiplexers, and the buffer drives them, so that
+# no logic meets the port without a buffer between.
+set clk_net [[$block findBTerm clk] getNet]
+set loads [take_loads $clk_net]
+set root_net [clock_buffer clock_root $trunk_master $root_x [band_row 0] $clk_net]
+foreach iterm $loads {
+  $iterm connect $root_net
+}
+lappend trunk_nets $root_net
 set leaf_nets {}
 foreach pair {0 1 2 3} {
   set tap_x [dict get $taps $pair]

@@ -13,9 +13,10 @@ source $::env(TOP_FLOW)/clock_arrival.tcl
 # joins the nearest cluster, whose leaf then spanned up to 198 um of band and gave clock slews of up to 304 ps at TT
 # once routed. Every leaf wider than 60 um is cut into parts of 50 um, each with a copy of its buffer. The upper
 # levels stay whole: cut as well, their copies hung on one long net and put up to 200 ps of skew at FF between the
-# bus stages (run 17).
+# bus stages (run 17). A leaf is any net of the tree that drives registers only, whatever its name: pair 2's tree has
+# leaves one level up, and one of 101 um gave a lockup latch 137.9 ps of clock slew at TT (release run).
 source $::env(PROJECT_ROOT)/flow/common/split_leaves.tcl
-split_long_leaves 60 50 clkbuf_leaf_*
+split_long_leaves 60 50 clkbuf_*
 
 # SAMPLER BRANCHES
 # Each pipe's request sampler is a single flop whose clock arrival counts in the port skew, which allows 41.65 ps
@@ -126,8 +127,11 @@ foreach pair {0 1 2 3} {
 }
 
 # SAMPLER DELAY
+# Sign-off holds the samplers to the mean arrival of all the core clock's registers, which pair 1's 3,686 band
+# registers set. Matched to their own pairs' means, which routing left 72 ps apart, four samplers were 42 to 76 ps
+# early against it (release run). The target is that mean at SS, as sign-off's port budgets take it.
+set target [mean_clock_arrival clk slow]
 dict for {pipe pin} $::samplers {
-  set target [mean_arrival [dict get $::leaf_sinks [expr {$pipe / 2}]] slow]
   set before [mean_arrival [list $pin] slow]
   set count [delay_to_target $pin [list $pin] $target clock_sample_delay_$pipe]
   utl::info FLW 955 [format "sampler %d: %d delay buffers, %.1f ps to %.1f ps against %.1f ps at SS" $pipe $count \

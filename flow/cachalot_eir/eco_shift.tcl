@@ -6,6 +6,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/cachalot_eir.shift.sdc
+# The partitions' scan inputs are repaired for hold with 12 ps more than the others: the functional repair and the
+# rerouting of its nets, which follow this stage, took 9 ps off them, and left scan_in[7] at -6.3 ps at FF (release
+# run). Their paths have four core periods in the functional mode and 4 ns in the shift mode, so the delay costs no
+# setup.
+foreach pair {0 1 2 3} {
+  set scan_inputs {}
+  for {set chain [expr {8 * $pair}]} {$chain < 8 * $pair + 8} {incr chain} {
+    lappend scan_inputs scan_in\[$chain\]
+  }
+  set_input_delay -clock scan_clk$pair -min -12 [get_ports $scan_inputs]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
 foreach corner $::env(CORNERS) {

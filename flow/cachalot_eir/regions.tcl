@@ -38,6 +38,28 @@ proc place_in_band {name centre insts} {
 }
 
 # BUS STAGES
+# The partitions that a cell drives, also through up to two inverters after it. Every stage register is a flop with
+# only an inverted output, so its own net reaches the partitions through an inverter. Counted on its own net alone,
+# each of pair 0's and pair 3's stage registers went to the centre fence, about 400 um from its partitions, and only
+# its inverter stood in the stage's fence (release run, record "Top closure 3").
+proc partitions_reached {inst depth} {
+  set reached {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[regexp {^u_partition_(\d)$} [$cell getName] -> k]} {
+        lappend reached $k
+      } elseif {$depth > 0 && [string match INV* [[$cell getMaster] getName]]} {
+        lappend reached {*}[partitions_reached $cell [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $reached
+}
+
 # A downstream stage register drives only its own pair's partitions. Synthesis buffers are removed first, as
 # global placement would remove them anyway, so that each register drives the partition pins itself. The upstream
 # pair registers keep their generate block's name.
@@ -56,17 +78,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match u_maint_bus/* $name]} {
-    set reached {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {[regexp {^u_partition_(\d)$} [[$load getInst] getName] -> k]} {
-            lappend reached $k
-          }
-        }
-      }
-    }
-    set reached [lsort -unique $reached]
+    set reached [lsort -unique [partitions_reached $inst 2]]
     if {[llength $reached] && [lsearch -not -inline -all $reached {[01]}] eq ""} {
       lappend west_stage $inst
     } elseif {[llength $reached] && [lsearch -not -inline -all $reached {[67]}] eq ""} {
@@ -82,16 +94,24 @@ foreach inst [$block getInsts] {
     lappend east_stage $inst
   }
 }
-# The load-enable gate in front of each stage register stands beside it.
+# The load-enable gate in front of each stage register stands beside it. A gate that drives anything outside the
+# stage, such as the root register's output inverter, stays where it is.
 foreach stage {west_stage east_stage} {
   foreach flop [set $stage] {
     set data [$flop findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
       continue
     }
+    set only_stage 1
+    foreach load [[$data getNet] getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact [set $stage] [$load getInst]] < 0} {
+        set only_stage 0
+      }
+    }
     foreach driver [[$data getNet] getITerms] {
       set gate [$driver getInst]
-      if {[$driver isOutputSignal] && [string match u_maint_bus/* [$gate getName]] && [lsearch -exact $centre $gate] >= 0} {
+      if {$only_stage && [$driver isOutputSignal] && [string match u_maint_bus/* [$gate getName]] \
+        && [lsearch -exact $centre $gate] >= 0} {
         set centre [lsearch -all -inline -not -exact $centre $gate]
         lappend $stage $gate
       }

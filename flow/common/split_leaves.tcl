@@ -1,6 +1,7 @@
 # Cuts every clock net whose sinks span more than span_limit um in x into parts of at most part_width um, and gives
 # each part a copy of the net's driver at the centre of its sinks. The copy's inputs join the driver's input nets, so
-# a clock gate's copy has the same clock and enables. Only drivers whose names match one of the patterns are copied.
+# a clock gate's copy has the same clock and enables. Only drivers whose names match one of the patterns are copied,
+# and only on nets that drive no other buffer of the tree: cut as well, an upper level's copies hung on one long net.
 # Returns the nets that were changed.
 proc ::split_long_leaves {span_limit part_width patterns} {
   set block [ord::get_db_block]
@@ -16,6 +17,7 @@ proc ::split_long_leaves {span_limit part_width patterns} {
     set driver "NULL"
     set output "NULL"
     set sinks {}
+    set inner 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -23,9 +25,14 @@ proc ::split_long_leaves {span_limit part_width patterns} {
       } else {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $x $y $iterm]
+        set load_output [[$iterm getInst] findITerm Y]
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] && $load_output ne "NULL" \
+          && [$load_output getNet] ne "NULL"} {
+          set inner 1
+        }
       }
     }
-    if {$driver eq "NULL" || [llength $sinks] < 2} {
+    if {$driver eq "NULL" || [llength $sinks] < 2 || $inner} {
       continue
     }
     set matched 0
