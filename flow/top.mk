@@ -94,8 +94,10 @@ top-final: top-route
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
 # ECO ON THE ROUTED DATABASE
-# The shift stage repairs setup in the shift mode. The repair stage repairs setup and hold on the extracted wires in
-# the functional mode, and can split long clock leaves and repair slew first, then routes the changed nets again.
+# The balance stage moves the reset synchronizer's second flop and puts delay buffers in front of early samplers and
+# partition clock pins. The shift stage then repairs timing in the shift mode. The repair stage repairs setup and
+# hold on the extracted wires in the functional mode, and can split long clock leaves and repair slew first, then
+# routes the changed nets again, extracts the result and repairs and routes once more.
 # The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
 # The final report and GDS are written from that database in the flow variant eco.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
@@ -107,7 +109,7 @@ TOP_ECO_REPAIR_DESIGN ?= 0
 
 top-eco: top-final
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_shift.tcl eco.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) flow/common/split_leaves.tcl -- \
+	  $(addprefix flow/cachalot_eir/,eco_balance.tcl clock_arrival.tcl eco_shift.tcl eco.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) flow/common/split_leaves.tcl -- \
 	  $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
@@ -115,13 +117,16 @@ top-eco: top-final
 top-eco-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_eco_balance \
+	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_balance.odb \
+	  ECO_BALANCE_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_balance.cells ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
-	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_balance.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells \
-	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells ECO_BALANCE_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_balance.cells \
+	  ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
 	  ECO_SPLIT_LEAVES=$(TOP_ECO_SPLIT_LEAVES) ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -1,6 +1,6 @@
 # DESIGN AND PARASITICS
-# The routed database with its extracted wires at both corners, in the shift mode. The functional repair follows
-# in a session of its own, since one session holds one mode's constraints.
+# The routed database after the clock balance, with the routed block's extracted wires at both corners, in the shift
+# mode. The functional repair follows in a session of its own, since one session holds one mode's constraints.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
