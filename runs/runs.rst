@@ -369,3 +369,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - not run
      - see the record
      - see the record
+   * - Top closure 4, run 19, global routing
+     - global routing
+     - -28.9
+     - see the record
+     - +12.3
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - Top closure 4, run 19, ECO stage
+     - final report after the ECO
+     - -16.6
+     - -54.7
+     - +3.2 (func FF), -24.1 (shift FF)
+     - 0
+     - 0
+     - not kept
+     - not kept

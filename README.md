@@ -78,10 +78,14 @@ What is open is listed in `signoff/pending`, each with its figure and the attemp
   port.
 - The partition clock pins are 32.3 ps apart at SS (25 ps allowed), since pair 1's tap net runs partly on M5.
 
-Four mutants survive in the top's draw: BIST's `running` held in its last state and a bit of a full maintenance
-queue, which the bench cannot observe at the ports, one that moves BIST's `done` a cycle earlier, which the interface
-allows, and one that inverts the insertion engine's `stash_free_valid` in its homeless-entry logic, which has not
-been analysed yet. Run records are in `runs/`, with the table of runs in `runs/runs.rst`, and the IR maps of both
+Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 2) is equivalent at the
+ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sticks one payload bit of the
+commands that move forward in a partition's maintenance queue, which the bench does not observe at the ports. It
+was not proven harmless. Mutant 97 moves BIST's `done` a cycle earlier, which the interface allows. Mutant 108
+inverts `stash_free_valid` in the logic of the insertion engine's `homeless` register, and the value it spoils is
+never read: every walk starts with a read of its own stash entry, which loads `homeless` again before any bucket is
+read. That rests on reading the engine's states, since a formal run on mutant 108 did not finish.
+Run records are in `runs/`, with the table of runs in `runs/runs.rst`, and the IR maps of both
 workloads are `runs/ir_*.png`.
 
 ## Release 1.0
