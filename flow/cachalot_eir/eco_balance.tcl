@@ -24,6 +24,21 @@ set changed {}
 # feeds, and the path from rst_n to it missed its one-period bound by 28.9 ps at global routing (run 19). It moves
 # beside the first flop, onto the first flop's clock leaf, and takes its data straight from its gate without the
 # wire buffers. One buffer midway drives its output to the reset pipes.
+proc ::source_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
 set first [$block findInst {u_sync_core_reset/first_stage$_SDFF_PN0_}]
 set second [$block findInst {u_sync_core_reset/q$_SDFF_PN0_}]
 lassign [$first getLocation] first_x first_y
@@ -68,6 +83,20 @@ if {abs($second_x - $first_x) + abs($second_y - $first_y) > 20 * [$block getDbUn
     if {[llength [$output getITerms]] == 0} {
       odb::dbNet_destroy $output
     }
+  }
+
+  # scan enable from the first flop's net
+  # The flop kept its scan-enable net, whose buffer stayed 200 um away, and its SE pin then had 364.5 ps of slew at SS
+  # (run 20). It takes the first flop's net when both come from the same port through buffers only.
+  set enable [$second findITerm SE]
+  set old_enable [$enable getNet]
+  set new_enable [[$first findITerm SE] getNet]
+  if {$old_enable ne $new_enable && [source_port $old_enable] ne "" && [source_port $old_enable] eq [source_port $new_enable]} {
+    $enable disconnect
+    $enable connect $new_enable
+    dict set changed [$old_enable getName] $old_enable
+    dict set changed [$new_enable getName] $new_enable
+    utl::info FLW 970 "reset synchronizer: scan enable of the second flop from [$new_enable getName]"
   }
 
   # output buffer midway

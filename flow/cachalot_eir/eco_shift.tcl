@@ -17,6 +17,19 @@ foreach pair {0 1 2 3} {
   }
   set_input_delay -clock scan_clk$pair -min -12 [get_ports $scan_inputs]
 }
+# The request inputs get 8 ps more: the functional rounds took 5 ps off their hold in shift at FF and left 9 of
+# them at -2.1 ps (run 20), on short paths through one input buffer. The repair adds delay only on such short
+# paths, which have setup to spare in the functional mode.
+foreach pair {0 1 2 3} {
+  set requests {}
+  foreach pipe [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend requests req_valid\[$pipe\]
+    for {set bit [expr {58 * $pipe}]} {$bit < 58 * $pipe + 58} {incr bit} {
+      lappend requests req_data\[$bit\]
+    }
+  }
+  set_input_delay {*}[at_mean_arrival scan_clk$pair] -min -8 [get_ports $requests]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
 foreach corner $::env(CORNERS) {
