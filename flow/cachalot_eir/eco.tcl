@@ -190,6 +190,34 @@ proc ::eco_route {moved changed} {
   }
   rename $decoder ""
 
+  # Incremental global routing routes only the nets that it knows or that are created in its session. The nets that
+  # the balance stage created had no wire and no guide here, and 19 of them stayed open in run 20, although a pin
+  # connected again marked them. Each net without a wire is made again under its own name, before the changed
+  # nets lose theirs.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set name [$net getName]
+    set copy [odb::dbNet_create $block ${name}_eco_copy]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    if {[dict exists $changed $name]} {
+      dict set changed $name $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    incr unrouted
+  }
+  utl::info FLW 971 "$unrouted nets without a wire made again for routing"
+
   foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -198,6 +226,7 @@ proc ::eco_route {moved changed} {
   }
   utl::info FLW 961 "[llength $moved] changed cells, [dict size $neighbours] cells beside them,\
     [expr {[dict size $changed] - $routed}] nets meeting a pin on a GCell edge, [dict size $changed] nets routed again"
+
   global_connect
   global_route -end_incremental
   set_thread_count $::env(ECO_ROUTE_CORES)
