@@ -387,3 +387,30 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0
      - not kept
      - not kept
+   * - Top closure 5, run 20, ECO stage
+     - final report after the ECO
+     - -2.7
+     - -7.1
+     - +5.3 (func FF), -2.1 (shift FF)
+     - 0
+     - 0
+     - 30,015
+     - 4,640.7
+   * - Top closure 5, run 20, partition
+     - whole sign-off, SIGNOFF PASS
+     - see "Top release 1, partition"
+     - 0
+     - see "Top release 1, partition"
+     - 0
+     - 0
+     - 25,855
+     - 3,813.9
+   * - Top closure 5, run 20, top sign-off
+     - whole sign-off, SIGNOFF FAIL (19 open nets, see the record)
+     - -2.7
+     - -7.1
+     - +5.3 (func FF), -4.4 (shift FF)
+     - 0
+     - 0 (400 of 2,000 windows)
+     - 30,015
+     - 4,640.7

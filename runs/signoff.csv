@@ -16,7 +16,7 @@ cachalot_eir,power_mw,305.59
 cachalot_eir,setup_slack_ns,-0.011345
 cachalot_eir,synth_cells,22495
 cachalot_eir,timed_endpoints,24334
-cachalot_eir,wire_length_um,692020
+cachalot_eir,wire_length_um,676687
 lookup_partition,bench_cycles,29542
 lookup_partition,bench_pipe_mpps,1191.1
 lookup_partition,bench_workload_end_ns,24315.7

@@ -9,18 +9,23 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS). The top's sign-off in the
-release run ended SIGNOFF FAIL with 25 checks passing. Setup at SS misses by 11.3 ps and hold in shift at FF by
-6.3 ps, and clock port skew, clock slew and data slew are open. Its three failing checks (crossings, slack and record)
-failed on the project's own lists rather than on the layout: three pending rows of run 15 had nothing left to fail
-under them, one crossing entry named a register on which no chain ends now, and `runs/signoff.csv` held run 15's
-figures. With those mended after the run, a partial sign-off of the same database passes crossings and leaves slack,
-clocks and electrical open, with every failing item listed in `signoff/pending`. The project's own clock check and
-flat timing also fail (insertion delay, partition clock pins, flat setup and shift hold).
+The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS). The top's sign-off in run 20
+ended SIGNOFF FAIL with 23 checks passing. Nineteen nets that the ECO's clock balance stage adds (sampler and
+partition clock delay buffers, and the reset synchronizer's output buffer) were never routed, which fails routing,
+LVS and parasitics. Setup at SS misses by 2.7 ps and hold in shift at FF by 4.4 ps, 10 pins break the data slew
+limit and 5 clock pins the clock slew limit. The port skew at the samplers now passes. The `clocks` and `record`
+checks also failed on the project's own lists (a pending row with nothing left under it, and the recorded wire
+length), which were renewed after the run. The project's own clock check passes, and flat timing fails by 17.9 ps of
+setup and 0.2 ps of shift hold. Every failing item is listed in `signoff/pending`.
 
-The table gives each target against the figure of the release run, one `make signoff` from an empty build folder at
-commit 04c419d (record "Top release 1"), unless another run is named. Figures that rest on the SRAM's
-typical-only view are estimates.
+The flow now makes those nets again inside its ECO routing session, so that global routing takes them, moves the
+synchronizer's scan enable with it and gives the request inputs more hold margin in shift. These changes came after run 20 and have not been through a
+whole ECO stage or a sign-off (record "Top closure 5").
+
+The table gives each target against the figure of run 20, one `make signoff` from an empty build folder at commit
+298d63c (record "Top closure 5"), or of the release run at commit 04c419d (record "Top release 1") where it names
+that run. The partition's flow repeated the release run's, and its sign-off passed again in run 20. Figures that
+rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,24 +36,24 @@ typical-only view are estimates.
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, failed: crossings, slack, record; open: clocks, electrical | release run |
-| setup at SS, top | no negative slack | -11.3 ps func (14 endpoints, TNS -55.3 ps, pair 0's bus stage to `u_partition_0`), shift met | release run |
-| hold at SS, TT and FF, top | no negative slack | func +34.6, +21.4 and +9.6 ps; shift +25.5 and +13.3 ps at SS and TT, -6.3 ps at FF (2 endpoints, `scan_in[7]`) | release run |
-| clock slew at TT, top | at most 60 ps | 137.9 ps on 4 of 4,723 clock pins (`scan_lockup_32_3`) | release run |
-| port skew at the request samplers | at most 41.65 ps | 75.7 ps at SS, 64.6 ps at TT, 59.8 ps at FF (`gen_lookup_sample[6]` early) | release run |
-| data slew, top | at most 320 ps | 25 pins over at SS, 6 at TT, 2 at FF (worst 399.6 ps, a far leaf part's input) | release run |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 459.4 to 625.9 ps at SS (over) and 301.1 to 462.4 ps at FF; latest partition register 521.8 ps at SS and 353.3 ps at FF | release run, own clock check |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass, failed: routing, lvs, parasitics (19 open nets), clocks, record; open: slack, electrical | run 20 |
+| setup at SS, top | no negative slack | -2.7 ps func (7 endpoints, TNS -7.1 ps, credit count to the issuer's load enable), shift met | run 20 |
+| hold at SS, TT and FF, top | no negative slack | func +35.1, +20.7 and +5.3 ps; shift +21.3 and +9.0 ps at SS and TT, -4.4 ps at FF (18 endpoints, `req_data` into `u_partition_1`) | run 20 |
+| clock slew at TT, top | at most 60 ps | 66.4 ps on 5 of 4,723 clock pins (`u_maint_bus/hold_cmd[608]`) | run 20 |
+| port skew at the request samplers | at most 41.65 ps | 9.3 ps at SS, 15.8 ps at TT, 23.8 ps at FF | run 20 |
+| data slew, top | at most 320 ps | 10 pins over at SS, 1 at TT and FF (worst 364.5 ps, the moved synchronizer flop's scan enable) | run 20 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 488.1 to 563.2 ps at SS and 324.3 to 385.8 ps at FF; latest partition register 532.6 ps at SS and 358.9 ps at FF | run 20, own clock check |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 32.3 ps at SS (212.5 to 244.8 ps), 28.6 ps at FF | release run, own clock check |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1028.9, 961.7 and 990.6 ps at SS; 1024.4, 968.1 and 991.1 ps at FF | release run, own clock check |
-| flat timing of the hierarchy | no negative slack | func setup -136.4 ps at SS (`u_maint_bus/mnt_cmd_data[291]` into `u_partition_2`), func hold +0.9 ps at FF; shift hold -9.9 ps at FF, shift setup met | release run, own flat timing |
-| top cells and area | | 31,124 cells, 4,705.0 um2 of cells, 77.8% of the core with the partitions | release run |
-| SLVT share | at most 25% of cells | 21.9% (partition), 19.4% (top) | release run, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.18% (top) | release run, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.50% VSS, shift 0.77% and 0.71% (estimate) | release run |
+| partition clock pins | within 25 ps at SS and FF | 9.4 ps at SS (246.2 to 255.6 ps), 10.0 ps at FF | run 20, own clock check |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1014.8, 973.4 and 1009.7 ps at SS; 1015.6, 977.8 and 1003.3 ps at FF | run 20, own clock check |
+| flat timing of the hierarchy | no negative slack | func setup -17.9 ps at SS (`u_reset_pipe_1` into `u_partition_3`'s stash entries), func hold +3.6 ps at FF; shift hold -0.2 ps at FF, shift setup met | run 20, own flat timing |
+| top cells and area | | 30,015 cells, 4,640.7 um2 of cells, 77.8% of the core with the partitions | run 20 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 19.3% (top) | run 20, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 3.74% (top) | run 20, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS, shift 0.45% and 0.47% (estimate) | run 20 |
 | static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.26% VSS, shift 1.09% and 0.97% (estimate, see *Cachalot-EIR integration notes*, section Power) | release run, both levels |
-| power | | 306.0 mW full-rate, 100.4 mW shift, at TT (estimate) | release run |
-| DRC, LVS, routing, top | clean | 0 violations on 400 of 2,000 windows, LVS and routing pass | release run |
+| power | | 305.7 mW full-rate, 100.2 mW shift, at TT (estimate) | run 20 |
+| DRC, LVS, routing, top | clean | DRC 0 violations on 400 of 2,000 windows; routing and LVS fail on 19 open nets | run 20 |
 | scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check | release run |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
@@ -62,21 +67,20 @@ typical-only view are estimates.
 
 What is open is listed in `signoff/pending`, each with its figure and the attempts recorded against it. At the top:
 
-- Setup at SS (-11.3 ps) and the whole block's insertion delay (625.9 ps at SS against 595 ps) come from one place.
-  Pair 0's maintenance bus stage sits near the clock root, about 400 um from the partitions it feeds, on a far part
-  of a cut clock leaf that is clocked about 90 ps late. The input of that part's leaf buffer also has the worst data
-  slew (399.6 ps). Moving the far parts onto branches of their own gained 16 ps at global routing and was not routed
-  (record "Top closure 3"). The stage needs a place midway between the issuer and pair 0.
-- Flat timing misses setup by 136.4 ps at SS on the bus paths into `u_partition_2`, where the partition's timing
-  view reads the long, slow input nets more kindly than the flat netlist does, and shift hold by 9.9 ps at FF on
-  scan inputs. Sign-off reads those paths at -11.3 ps and -6.3 ps.
-- Hold in shift at FF (-6.3 ps on 2 scan inputs): the ECO's functional repair and rerouting undid 9 ps of the shift
-  repair that ran before it.
-- The request samplers' port skew (75.7 ps at SS): their delay branches were matched on estimated wires and came
-  apart in routing.
-- Clock slew at TT on 4 clock pins (137.9 ps at a lockup latch), data slew on 25 pins, and no buffer on the `clk`
-  port.
-- The partition clock pins are 32.3 ps apart at SS (25 ps allowed), since pair 1's tap net runs partly on M5.
+- The 19 open nets come from the order of the ECO's sessions. The balance stage writes its new nets without wires,
+  and the functional session's incremental global routing takes only the nets that change in that session.
+- Setup at SS (-2.7 ps on 7 endpoints) is on the issuer's load enable, which runs from the credit counts through
+  nine buffers to the holding registers.
+- Hold in shift at FF (-4.4 ps on request inputs into `u_partition_1`): the functional rounds of the ECO and their
+  routing took 5 to 7 ps off the margin of the shift repair.
+- Data slew on 10 pins, the worst at the moved synchronizer flop, whose scan-enable net stayed 200 um away; clock
+  slew of 66.4 ps at TT on 5 clock pins.
+- Flat timing misses setup by 17.9 ps at SS on the synchronous reset into `u_partition_3`'s stash, which the
+  partition's timing view reads more kindly than the flat netlist does.
+
+The cause of the release run's misses was found in run 19 (record "Top closure 4"): the bus stage registers of pairs
+0 and 3 drive their partitions through an inverter, and the fencing script, which did not look past it, left them in
+the band's centre.
 
 Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 2) is equivalent at the
 ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sticks one payload bit of the
