@@ -255,7 +255,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Without buffer removal: in run 21 the removal move's slew estimate crashed OpenROAD here (signal 11 in
+# Resizer::stitchTrees under UnbufferMove, on the credit-count drivers that also log RSZ-0075).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 4
 report_worst_slack -max
 report_worst_slack -min
