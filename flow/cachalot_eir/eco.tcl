@@ -97,7 +97,7 @@ proc ::eco_legalize {before} {
   return $moved
 }
 
-proc ::eco_route {moved changed} {
+proc ::eco_route {moved changed remake} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set rows {}
@@ -192,9 +192,12 @@ proc ::eco_route {moved changed} {
 
   # Incremental global routing routes only the nets that it knows or that are created in its session. The nets that
   # the balance stage created had no wire and no guide here, and 19 of them stayed open in run 20, although a pin
-  # connected again marked them. Each net without a wire is made again under its own name, before the changed
-  # nets lose theirs.
+  # connected again marked them. In the first round (remake 1) each net without a wire is made again under its own
+  # name, before the changed nets lose theirs. The second round's nets are all made inside this process, which the
+  # router knows, and making them again there crashed OpenROAD in run 22 (signal 11 after FLW-0971): that round
+  # only counts them.
   set unrouted 0
+  set unwired {}
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
@@ -204,6 +207,10 @@ proc ::eco_route {moved changed} {
       continue
     }
     set name [$net getName]
+    lappend unwired $name
+    if {!$remake} {
+      continue
+    }
     set copy [odb::dbNet_create $block ${name}_eco_copy]
     foreach iterm $iterms {
       $iterm disconnect
@@ -216,7 +223,8 @@ proc ::eco_route {moved changed} {
     $copy rename $name
     incr unrouted
   }
-  utl::info FLW 971 "$unrouted nets without a wire made again for routing"
+  utl::info FLW 971 "[llength $unwired] nets without a wire, $unrouted of them made again for routing\
+    (first: [lrange $unwired 0 9])"
 
   foreach net [dict values $changed] {
     set wire [$net getWire]
@@ -235,7 +243,7 @@ proc ::eco_route {moved changed} {
 }
 
 set moved [eco_legalize $before]
-eco_route [concat $moved $earlier] $changed
+eco_route [concat $moved $earlier] $changed 1
 
 # SECOND ROUND ON THE ROUTED WIRES
 # The repair times the nets that it changes on global-route estimates. In run 19 their routing took setup from
@@ -264,10 +272,21 @@ report_worst_slack -min
 set moved [eco_legalize $before]
 utl::info FLW 969 "second round: [llength $moved] cells changed"
 if {[llength $moved]} {
-  eco_route $moved {}
+  eco_route $moved {} 0
 } else {
   global_route -end_incremental
 }
+
+# NETS WITHOUT A WIRE
+# Counted for the log only; sign-off's routing check judges the nets.
+set unwired {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unwired [$net getName]
+  }
+}
+utl::info FLW 972 "after routing, [llength $unwired] signal nets without a wire (first: [lrange $unwired 0 9])"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
