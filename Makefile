@@ -45,6 +45,7 @@ ci-flow: partition-gpl
 	$(MAKE) --no-print-directory partition-check-bad PARTITION_CHECK_ODB=build/lookup_partition/gpl.odb
 	signoff run signoff/lookup_partition.toml --early build/lookup_partition/gpl.odb -j 4 --out $(SIGNOFF_CI)/lookup_partition.early
 	$(MAKE) --no-print-directory ci-partition-views
+	$(MAKE) --no-print-directory partition-views-check-bad
 	$(MAKE) --no-print-directory top-synth TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
 	signoff run signoff/cachalot_eir.toml --early build/cachalot_eir/synth.v -D views=$(PARTITION_PLACED_VIEWS) -j 4 \
 	  --out $(SIGNOFF_CI)/cachalot_eir.early

@@ -445,7 +445,7 @@ the databases and views already built. In the table NAME is ``cachalot_eir`` or 
      - Abstract of the level
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - Timing models at SS, TT and FF, written from the functional SDC in one session per corner with only that
-       corner loaded
+       corner loaded, with setup and hold values that carry the SDC's derates
    * - ``NAME.v``, ``NAME.pg.v``
      - Final netlist without and with the supply pins
    * - ``NAME_slow.spef``, ``NAME_fast.spef``
@@ -464,6 +464,14 @@ Notes on the views:
 - Both netlists are written from the final database and leave out the physical-only cells (taps, fillers and
   decaps), as the flow's final netlist does. The netlist without supplies must equal the flow's.
 - The timing models list VDD and VSS as ordinary input pins.
+- ``write_timing_model`` times the level without the SDC's derates. A user's derates then reach the model's delay
+  arcs (clock to output) whole, but never its setup and hold values, which are checks. The flow therefore times
+  every setup and hold value of each model again with the derates of the level's SDC (5% early and late) and writes
+  those values into the model (``flow/common/derated_checks.tcl``). It first times each value without derates, and
+  stops unless that equals the value written. On the partition's routed database of run 20 the values rose by 15 to
+  38 ps at SS, and by 18 ps on average. Timed with them, run 20's top missed setup at SS by 13.7 ps on the reset
+  into ``u_partition_3`` (flat timing: 17.9 ps), where the undereated model showed no miss, and hold in shift at FF
+  by 15.0 ps on 38 endpoints instead of 4.4 ps on 18. A user should not derate the models' checks again.
 - The merge defines the cells that both levels use (standard cells and vias) once from each level, so the block's
   GDS holds their shapes twice. The geometry is the same.
 

@@ -13,7 +13,7 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: partition partition-synth partition-floorplan partition-gpl partition-place partition-timing partition-check \
-  partition-check-bad partition-cts partition-route partition-final partition-eco partition-eco-run partition-abstract \
+  partition-check-bad partition-views-check-bad partition-cts partition-route partition-final partition-eco partition-eco-run partition-abstract \
   partition-picture
 
 # SYNTHESIS
@@ -163,6 +163,16 @@ partition-abstract: partition-eco
 	done
 	for file in gds v spef; do cp $(PARTITION_BUILD)/final.$$file $(PARTITION_BUILD)/views/lookup_partition.$$file; done
 	for mode in func shift; do cp constraints/lookup_partition.$$mode.sdc $(PARTITION_BUILD)/views/lookup_partition.$$mode.sdc; done
+
+# The derated checks of a view must stop on a value that no longer equals its path timed without derates.
+partition-views-check-bad: partition-place
+	mkdir -p $(PARTITION_BUILD)/bad
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/derated_checks_bad.tcl RUN_LOG_NAME_STEM=derated_checks_bad \
+	  ABSTRACT_ODB=$(CURDIR)/$(PARTITION_BUILD)/placed.odb ABSTRACT_SDC=$(CURDIR)/constraints/lookup_partition.func.sdc \
+	  VIEWS_DIR=$(CURDIR)/$(PARTITION_BUILD)/bad/views > $(PARTITION_BUILD)/bad/derated_checks.log 2>&1; test $$? -ne 0
+	grep '^FAIL derated checks: rst_n setup' $(PARTITION_BUILD)/bad/derated_checks.log || \
+	  { echo "bad case: the derated checks passed a raised value, see $(PARTITION_BUILD)/bad/derated_checks.log"; exit 1; }
+	@echo "bad case: the derated checks stopped on the raised value"
 
 # GDS AND HAND-OFF VIEWS
 # LEF, Liberty of each corner, GDS, netlist, SPEF and the SDC of each mode.

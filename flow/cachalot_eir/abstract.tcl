@@ -26,3 +26,11 @@ read_spef $::env(ABSTRACT_SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cachalot_eir_$corner $::env(VIEWS_DIR)/cachalot_eir_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cachalot_eir.lef
+
+# DERATED CHECKS
+# write_timing_model times the block without the SDC's derates, and the next level applies its derates to the view's
+# delay arcs only. The setup and hold values are therefore timed again here with them (derated_checks.tcl).
+source [file join [file dirname [file normalize [info script]]] .. common derated_checks.tcl]
+lassign [::derated_checks::apply $::env(VIEWS_DIR)/cachalot_eir_$corner.lib] count largest arc
+puts [format "derated checks: %d setup and hold values of the %s view timed again with derates, the largest rise %.1f ps (%s)" \
+  $count $corner $largest $arc]

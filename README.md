@@ -126,7 +126,9 @@ the protocol models (`make model`, outside CI).
 
 This runs the sign-off checks of the function at both levels (lock, design, bench, coverage and mutants), the
 partition flow through global placement with its floorplan and scan check (and that check failing on a
-bad database), and `signoff run --early` on the placed partition and on the synthesized top. The top is synthesized
+bad database), the timing views of the placed partition with their derated setup and hold values (and the check
+behind them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition
+and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
 runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 04c419d ran it in 16 min 54 s on six cores of this
 machine while the release run used the others.
