@@ -146,6 +146,37 @@ proc ::delay_pin {pin target prefix} {
   utl::info FLW 966 [format "%s: %d delay buffers, %.1f to %.1f ps against %.1f ps at SS, %.1f ps at FF" $pin $count \
     $before $arrival $target [mean_arrival [list $pin] fast]]
 }
+# CLOCK LEAF SLEW
+# One leaf net of the register tree gave five far sinks 66.4 ps of clock slew at TT (limit 60 ps; run 20), where its
+# other sinks had at most 44.5 ps. A larger driver (BUFx16f) left them at 58.5 ps, since the wire to them sets it.
+# Sinks whose slew at SS passes 65 ps (about 50 ps at TT: on run 20's leaf nets SS slew was 1.3 times TT's) get a
+# buffer of their own at their centre, ahead of the balance, so that it times their new arrivals.
+set split 0
+foreach net [get_nets -quiet clknet_leaf_*] {
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 65.0} {
+      lappend far $pin
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set worst [tcl::mathfunc::max {*}[lmap pin $far {get_property $pin slew_max}]]
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
+    -buffer_name eco_leaf_split_$split -net_name eco_leaf_split_${split}_net
+  utl::info FLW 973 [format "%s: %d sinks up to %.1f ps of slew at SS on a buffer of their own, now %.1f ps" \
+    [get_full_name $net] [llength $far] $worst [tcl::mathfunc::max {*}[lmap pin $far {get_property $pin slew_max}]]]
+  incr split
+}
+
 set latest 0.0
 for {set k 0} {$k < 8} {incr k} {
   set latest [expr {max($latest, [mean_arrival [list u_partition_$k/clk] slow])}]
