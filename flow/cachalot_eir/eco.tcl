@@ -262,11 +262,25 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+# The global routes kept from the first round's session predate its detailed routing: in a trial on run 20's
+# database the repair's buffering then stopped on one of them (RSZ-0074, a route that reached 1 of the net's 2 pins).
+# The block is routed globally again first, which leaves the detailed wires as they are.
+global_route
 global_route -start_incremental
+# Data slew over the limit (320 ps at SS) is repaired on the extracted wires, where the first round's estimates had
+# left ten pins over it in run 20.
 # Without buffer removal: in run 21 the removal move's slew estimate crashed OpenROAD here (signal 11 in
 # Resizer::stitchTrees under UnbufferMove, on the credit-count drivers that also log RSZ-0075).
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 4
+# A repair that stops with an error is logged (FLW-0974), and the round goes on with what it changed.
+foreach step {
+  {repair_design -slew_margin 5 -cap_margin 5}
+  {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal}
+  {repair_timing -hold -hold_margin 4}
+} {
+  if {[catch $step message]} {
+    utl::warn FLW 974 "second round: '[lindex $step 0] [lindex $step 1]' stopped: $message"
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 set moved [eco_legalize $before]
