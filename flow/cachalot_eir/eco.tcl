@@ -265,7 +265,9 @@ foreach inst [$block getInsts] {
 # The global routes kept from the first round's session predate its detailed routing: in a trial on run 20's
 # database the repair's buffering then stopped on one of them (RSZ-0074, a route that reached 1 of the net's 2 pins).
 # The block is routed globally again first, which leaves the detailed wires as they are.
-global_route
+if {[catch {global_route} message]} {
+  utl::warn FLW 975 "second round: global routing again stopped: $message"
+}
 global_route -start_incremental
 # Data slew over the limit (320 ps at SS) is repaired on the extracted wires, where the first round's estimates had
 # left ten pins over it in run 20.
