@@ -414,3 +414,57 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0 (400 of 2,000 windows)
      - 30,015
      - 4,640.7
+   * - Top closure 6, run 21, ECO stage
+     - second repair round, crashed (signal 11 under buffer removal)
+     - -13.0 (extracted, before the second round)
+     - see the record
+     - +3.3
+     - 0
+     - 0 (first round)
+     - not kept
+     - not kept
+   * - Top closure 6, run 22, ECO stage
+     - routing of the second round, crashed (signal 11)
+     - +5.2 (second round's estimate)
+     - see the record
+     - +7.1
+     - 0
+     - 0 (first round)
+     - not kept
+     - not kept
+   * - Top closure 6, ECO trial on run 20's database
+     - second repair round, stopped (RSZ-0074)
+     - -13.6 (extracted, before the second round)
+     - see the record
+     - +2.4
+     - 0
+     - 0 (first round)
+     - not kept
+     - not kept
+   * - Top closure 6, run 23, placement (derated views)
+     - detailed placement
+     - -8.8
+     - -135.8
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - Top closure 6, run 23, global routing
+     - global routing
+     - -36.3
+     - see the record
+     - -2.6
+     - 0
+     - not run
+     - not kept
+     - not kept
+   * - Top closure 6, run 23, routed, before the ECO
+     - final report before the ECO
+     - -30.1
+     - -867.7
+     - +0.4 (func FF), -40.0 (shift FF)
+     - 0
+     - 0
+     - 30,306
+     - not kept

@@ -9,23 +9,31 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS). The top's sign-off in run 20
-ended SIGNOFF FAIL with 23 checks passing. Nineteen nets that the ECO's clock balance stage adds (sampler and
-partition clock delay buffers, and the reset synchronizer's output buffer) were never routed, which fails routing,
-LVS and parasitics. Setup at SS misses by 2.7 ps and hold in shift at FF by 4.4 ps, 10 pins break the data slew
-limit and 5 clock pins the clock slew limit. The port skew at the samplers now passes. The `clocks` and `record`
-checks also failed on the project's own lists (a pending row with nothing left under it, and the recorded wire
-length), which were renewed after the run. The project's own clock check passes, and flat timing fails by 17.9 ps of
-setup and 0.2 ps of shift hold. Every failing item is listed in `signoff/pending`.
+The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 23). The top's
+last whole sign-off is run 20's, SIGNOFF FAIL with 23 checks passing (record "Top closure 5"): 19 nets that the ECO's
+clock balance stage adds were never routed, setup at SS missed by 2.7 ps and hold in shift at FF by 4.4 ps, 10 pins
+broke the data slew limit and 5 clock pins the clock slew limit. The project's flat timing missed setup by 17.9 ps.
 
-The flow now makes those nets again inside its ECO routing session, so that global routing takes them, moves the
-synchronizer's scan enable with it and gives the request inputs more hold margin in shift. These changes came after run 20 and have not been through a
-whole ECO stage or a sign-off (record "Top closure 5").
+That flat timing miss was the views' fault (record "Top closure 6"). OpenSTA's `write_timing_model` sets the SDC's
+derates aside while it builds a view, and the level above derates a view's delay arcs only, never its setup and hold
+values. Every check at a partition input was therefore read 15 to 38 ps too kindly at SS, and run 20's top slack
+rests on those views. The views now carry the derates in their setup and hold values
+(`flow/common/derated_checks.tcl`, with a bad case in CI). Timed with them, run 20's top misses setup by 13.7 ps on
+the reset into `u_partition_3`, where flat timing found 17.9 ps, and shift hold at FF by 15.0 ps on 38 endpoints.
+
+With the new views the top's flow started again from synthesis in run 23, with the ECO changes that followed run
+20: the nets without a wire made again, the synchronizer's scan enable, more hold margin on the request inputs in
+shift, a leaf buffer of their own for the far sinks of the slow clock leaf, and a second repair round that routes
+the block globally again and repairs slew. Two ECO runs before it (21 and 22) crashed OpenROAD in that round. Run
+23 went through placement (setup -8.8 ps at SS), the tree (-12.8 / +30.0 ps), global routing (-36.3 / -2.6 ps, no
+overflow) and detailed routing (-30.1 ps of setup before the ECO, 0 violations). It was still in the ECO's first
+routing round when these records were written, and its sign-off has not run.
 
 The table gives each target against the figure of run 20, one `make signoff` from an empty build folder at commit
 298d63c (record "Top closure 5"), or of the release run at commit 04c419d (record "Top release 1") where it names
 that run. The partition's flow repeated the release run's, and its sign-off passed again in run 20. Figures that
-rest on the SRAM's typical-only view are estimates.
+rest on the SRAM's typical-only view are estimates. The top's slack figures of run 20 were read through the
+undereated views.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,18 +73,24 @@ rest on the SRAM's typical-only view are estimates.
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | release run, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | release run, sign-off mutant check |
 
-What is open is listed in `signoff/pending`, each with its figure and the attempts recorded against it. At the top:
+What is open is listed in `signoff/pending`, each with its figure of run 20 and the attempts recorded against it.
+At the top:
 
-- The 19 open nets come from the order of the ECO's sessions. The balance stage writes its new nets without wires,
-  and the functional session's incremental global routing takes only the nets that change in that session.
-- Setup at SS (-2.7 ps on 7 endpoints) is on the issuer's load enable, which runs from the credit counts through
-  nine buffers to the holding registers.
-- Hold in shift at FF (-4.4 ps on request inputs into `u_partition_1`): the functional rounds of the ECO and their
-  routing took 5 to 7 ps off the margin of the shift repair.
-- Data slew on 10 pins, the worst at the moved synchronizer flop, whose scan-enable net stayed 200 um away; clock
-  slew of 66.4 ps at TT on 5 clock pins.
-- Flat timing misses setup by 17.9 ps at SS on the synchronous reset into `u_partition_3`'s stash, which the
-  partition's timing view reads more kindly than the flat netlist does.
+- The 19 open nets came from the order of the ECO's sessions: the balance stage writes its new nets without wires,
+  and the functional session's incremental global routing took only the nets that changed in that session. The
+  first ECO round now makes every net without a wire again (298 in a trial on run 20's database, whose routing then
+  ended with 0 violations; the trial stopped before it counted the nets left without a wire), and no sign-off has
+  checked it yet.
+- Setup at SS (-2.7 ps on 7 endpoints in run 20) is on the issuer's load enable, which runs from the credit counts
+  through nine buffers to the holding registers. With the derated views the reset into `u_partition_3` adds a miss
+  of 13.7 ps on run 20's layout.
+- Hold in shift at FF (-4.4 ps in run 20, -15.0 ps with the derated views) on request inputs into `u_partition_1`.
+- Data slew on 10 pins in run 20, the worst at the moved synchronizer flop, whose scan enable now comes from its
+  first flop's net; clock slew of 66.4 ps at TT on 5 far sinks of one leaf, which the ECO now gives a buffer of
+  their own.
+- Flat timing missed setup by 17.9 ps at SS on the synchronous reset into `u_partition_3`'s stash; the derated views
+  now show that miss to the top's flow and sign-off too.
+- Run 23, the first top built with the derated views, has not reached its sign-off.
 
 The cause of the release run's misses was found in run 19 (record "Top closure 4"): the bus stage registers of pairs
 0 and 3 drive their partitions through an inverter, and the fencing script, which did not look past it, left them in
@@ -130,8 +144,8 @@ bad database), the timing views of the placed partition with their derated setup
 behind them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition
 and on the synthesized top. The top is synthesized
 there against views of the placed partition, and its own floorplan check (`make top-check`) needs a placed top, so it
-runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 04c419d ran it in 16 min 54 s on six cores of this
-machine while the release run used the others.
+runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit fbb2edf ran it in 15 min 39 s on this machine, with an
+empty HOME, while run 23 routed on 12 of its 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
