@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-cts-run top-route top-final top-eco \
-  top-eco-run top-views top-picture
+  top-eco-repair top-eco-repair-run top-eco-run top-views top-picture
 
 # SYNTHESIS
 top-synth:
@@ -98,7 +98,8 @@ top-final: top-route
 # partition clock pins. The shift stage then repairs timing in the shift mode. The repair stage repairs setup and
 # hold on the extracted wires in the functional mode, and can split long clock leaves and repair slew first, then
 # routes the changed nets again, extracts the result and repairs and routes once more. The threshold-voltage stage
-# then repairs the last setup misses by swaps that keep every footprint and wire.
+# then repairs the last data slew and setup misses by swaps that keep every footprint and wire, and the shift-mode
+# swap stage slows cells on the last short shift paths the same way.
 # The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
 # The final report and GDS are written from that database in the flow variant eco.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
@@ -108,17 +109,23 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
 TOP_ECO_SPLIT_LEAVES ?= 0
 TOP_ECO_REPAIR_DESIGN ?= 0
 
-# Setup margin of the threshold-voltage swaps, in ps.
+# Setup margin of the threshold-voltage swaps, the kit's slew limit at the slow corner and the margin below it at
+# which a data driver is swapped to SL, in ps.
 TOP_ECO_VT_MARGIN ?= 3
+TOP_ECO_VT_SLEW_LIMIT ?= 320
+TOP_ECO_VT_SLEW_MARGIN ?= 20
 
-top-eco: top-final
-	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_balance.tcl clock_arrival.tcl eco_shift.tcl eco.tcl eco_vt.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) flow/common/split_leaves.tcl -- \
-	  $(MAKE) --no-print-directory top-eco-run
-	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
-	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
+# Shift hold margin of the slower-threshold swaps, and the functional setup slack that a cell must have to be
+# slowed, in ps.
+TOP_ECO_SHIFT_HOLD_MARGIN ?= 4
+TOP_ECO_SHIFT_VT_SETUP ?= 50
 
-top-eco-run:
+top-eco-repair: top-final
+	$(TOP_STAMP) $(TOP_BUILD)/eco_repair.stamp -o $(TOP_ECO_RESULTS)/6_0_eco.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
+	  $(addprefix flow/cachalot_eir/,eco_balance.tcl clock_arrival.tcl eco_shift.tcl eco.tcl) flow/common/split_leaves.tcl -- \
+	  $(MAKE) --no-print-directory top-eco-repair-run
+
+top-eco-repair-run:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_eco_balance \
@@ -132,10 +139,26 @@ top-eco-run:
 	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells ECO_BALANCE_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_balance.cells \
 	  ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
 	  ECO_SPLIT_LEAVES=$(TOP_ECO_SPLIT_LEAVES) ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
+
+# The swap stages and the grid have a stamp of their own, so that a change to them leaves the routed repair as it is.
+top-eco: top-eco-repair
+	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp \
+	  $(addprefix flow/cachalot_eir/,eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl pdn.tcl upper_grid.tcl) -- \
+	  $(MAKE) --no-print-directory top-eco-run
+	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
+	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
+
+top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN)
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
+	  ECO_VT_SLEW_LIMIT=$(TOP_ECO_VT_SLEW_LIMIT) ECO_VT_SLEW_MARGIN=$(TOP_ECO_VT_SLEW_MARGIN) \
+	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_vt \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_vt.spef \
+	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb \
+	  ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) ECO_SHIFT_VT_SETUP=$(TOP_ECO_SHIFT_VT_SETUP)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # VIEWS

@@ -5,12 +5,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The constraints come after the extracted wires: the port budgets refer to the register whose clock arrives
+# nearest the mean, and chosen without wires that was another register, of another arrival, than in sign-off. On
+# run 24's database after the swap stages, the request inputs' shift hold at FF read +4.0 ps in such a session and
+# -0.9 ps in a session in sign-off's order.
+source $::env(TOP_SDC_FILE)
 
 set block [ord::get_db_block]
 set before {}

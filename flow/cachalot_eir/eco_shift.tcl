@@ -5,6 +5,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/final_rc.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+# The constraints come after the extracted wires: the port budgets refer to the register whose clock arrives
+# nearest the mean, and chosen without wires that was another register, of another arrival, than in sign-off. On
+# run 24's database after the swap stages, the request inputs' shift hold at FF read +4.0 ps in such a session and
+# -0.9 ps in a session in sign-off's order.
 source $::env(PROJECT_ROOT)/constraints/cachalot_eir.shift.sdc
 # The partitions' scan inputs are repaired for hold with 12 ps more than the others: the functional repair and the
 # rerouting of its nets, which follow this stage, took 9 ps off them, and left scan_in[7] at -6.3 ps at FF (release
@@ -29,11 +38,6 @@ foreach pair {0 1 2 3} {
     }
   }
   set_input_delay {*}[at_mean_arrival scan_clk$pair] -min -8 [get_ports $requests]
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(TOP_FLOW)/final_rc.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -4,7 +4,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
 define_process_corner -ext_model_index 0 X
@@ -21,46 +20,29 @@ estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The constraints come after the extracted wires, as in the repair stage.
+source $::env(TOP_SDC_FILE)
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 report_worst_slack -max
 report_worst_slack -min
+
+source $::env(TOP_FLOW)/threshold_swap.tcl
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 
 # SETUP BY THRESHOLD VOLTAGE
 # The last setup misses are repaired by threshold-voltage swaps alone, which change no footprint, pin or wire, so
 # the routing stays as it is. The estimates of the repair rounds time new and moved nets without wires (EST-0027:
 # the kit's Liberty has no wire-load model), and in run 24 the routed result fell 27.6 ps below the second round's
 # estimate. On run 24's final database this stage took setup from -21.79 ps to +3.34 ps with 10 swaps.
-set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
 repair_timing -setup -setup_margin $::env(ECO_VT_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
 # A resize to another drive strength would need placement and routing: it is taken back.
-proc ::pin_shapes {mterm} {
-  set shapes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  return $shapes
-}
-proc ::same_layout {old new} {
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
-      return 0
-    }
-  }
-  return 1
-}
 set swapped {}
 set reverted {}
 foreach inst [$block getInsts] {
@@ -83,6 +65,38 @@ foreach inst [$block getInsts] {
 if {[llength [dict keys $masters]] != [llength [$block getInsts]]} {
   utl::error FLW 980 "threshold-voltage step: the number of cells changed"
 }
+
+# DATA SLEW BY THRESHOLD VOLTAGE
+# A data driver whose slew at the slow corner comes within the margin of the kit's limit is swapped to its SL
+# variant. In run 24, ten inverters that each drive one command bit into both partitions of a pair reached up to
+# 350.9 ps on the extracted wires, and as SL cells the worst fell to 244.7 ps in a session on that database. Clock
+# pins have no slack and are left to the tree. A swap before the setup repair stopped that repair (EST-0104,
+# inconsistent parasitics state), so this step comes after it.
+set slew_limit [expr {$::env(ECO_VT_SLEW_LIMIT) - $::env(ECO_VT_SLEW_MARGIN)}]
+set slew_swaps 0
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+  set slew [get_property $pin slew_max]
+  set slack [get_property $pin slack_max]
+  if {$slew <= $slew_limit || ![string is double -strict $slack] || abs($slack) > 1e6} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set fast [threshold_variant [$inst getMaster] SL]
+  if {$fast eq "NULL"} {
+    utl::warn FLW 983 [format "slew step: %s (%s) at %.1f ps has no faster variant" \
+      [get_full_name $pin] [[$inst getMaster] getName] $slew]
+    continue
+  }
+  puts [format "slew %s %.1f ps: %s to %s" [get_full_name $pin] $slew [[$inst getMaster] getName] [$fast getName]]
+  lappend swapped "[$inst getName] [[$inst getMaster] getName] [$fast getName]"
+  replace_cell [$inst getName] [$fast getName]
+  incr slew_swaps
+}
+utl::info FLW 984 "slew step: $slew_swaps drivers swapped to SL"
+
 foreach line $swapped {
   puts "swapped $line"
 }
@@ -109,5 +123,25 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
   utl::info FLW 982 [format "threshold-voltage step: setup %.2f to %.2f ps, hold %.2f to %.2f ps" \
     [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
 }
+
+# SETUP SLACK PER CELL
+# The shift-mode stage after this one slows cells for hold and reads here how much functional setup each cell has.
+set list [open $::env(ECO_SETUP_SLACK) w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set worst {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne ""} {
+    puts $list [format "%s %.2f" [$inst getName] $worst]
+  }
+}
+close $list
 
 write_db $::env(ECO_OUT)

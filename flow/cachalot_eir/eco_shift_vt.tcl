@@ -1,0 +1,102 @@
+# DESIGN AND PARASITICS
+# The routed database after the threshold-voltage stage, in the shift mode, with that stage's extracted wires. Swaps
+# change no wire, so the extraction still holds.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/final_rc.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+# The constraints come after the extracted wires, as in the repair stage.
+source $::env(PROJECT_ROOT)/constraints/cachalot_eir.shift.sdc
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+report_worst_slack -max
+report_worst_slack -min
+
+# FUNCTIONAL SETUP PER CELL
+set setup {}
+set list [open $::env(ECO_SETUP_SLACK)]
+foreach line [split [string trim [read $list]] "\n"] {
+  dict set setup {*}$line
+}
+close $list
+if {[dict size $setup] == 0} {
+  utl::error FLW 985 "shift hold step: no setup slack in $::env(ECO_SETUP_SLACK)"
+}
+
+# SHIFT HOLD BY THRESHOLD VOLTAGE
+# The functional rounds come after the shift repair and take a few ps off its hold fixes: in run 24 they left 12
+# paths at up to -1.9 ps at FF, one register-port bit and 11 requests into partition 0, whose shift hold buffers the
+# setup repair had sized up to BUFx4 SL. Every combinational cell of the top on a shift hold path below the margin is
+# swapped to its R variant, provided that its functional setup slack stays above the floor. Flops are left alone,
+# since their own setup is not in that list. On run 24's database, R variants of the 12 last drivers alone gave
+# +0.01 ps.
+source $::env(TOP_FLOW)/threshold_swap.tcl
+set block [ord::get_db_block]
+set margin $::env(ECO_SHIFT_HOLD_MARGIN)
+set floor $::env(ECO_SHIFT_VT_SETUP)
+set swapped {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set candidates {}
+  set short 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    incr short
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      if {![dict exists $setup $name] || [dict get $setup $name] < $floor} {
+        continue
+      }
+      set slow [threshold_variant [$inst getMaster] R]
+      if {$slow ne "NULL"} {
+        dict set candidates $name [list [[$inst getMaster] getName] [$slow getName]]
+      }
+    }
+  }
+  utl::info FLW 986 "shift hold step, pass $pass: $short endpoints below $margin ps, [dict size $candidates] cells to slow"
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  dict for {name change} $candidates {
+    lassign $change old new
+    replace_cell $name $new
+    lappend swapped [list $name $old $new]
+    puts "slowed $name $old $new (functional setup [dict get $setup $name] ps)"
+  }
+}
+
+# GUARD
+# Slower cells can only lengthen shift paths: if shift setup falls below zero and below its value before the step,
+# every swap is taken back.
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+report_worst_slack -max
+report_worst_slack -min
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  foreach change $swapped {
+    lassign $change name old
+    replace_cell $name $old
+  }
+  utl::warn FLW 987 [format "shift hold step: shift setup fell from %.2f to %.2f ps, so all %d swaps were taken back" \
+    [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [llength $swapped]]
+} else {
+  utl::info FLW 988 [format "shift hold step: %d cells slowed, shift hold %.2f to %.2f ps, shift setup %.2f to %.2f ps" \
+    [llength $swapped] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}] \
+    [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}]]
+}
+if {$hold_after < 0} {
+  utl::warn FLW 989 [format "shift hold step: hold stays at %.2f ps" [expr {$hold_after * 1e12}]]
+}
+
+write_db $::env(ECO_OUT)
