@@ -73,7 +73,12 @@ global_route -start_incremental
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 20 -cap_margin 10
 }
-repair_timing -setup -setup_margin 15 -repair_tns 100
+# In run 25 the buffering move stopped this repair on a fanout net that an earlier move of the same repair had
+# changed (RSZ-0074: its global route reached 1 of 24 pins). The repair then goes on without buffering.
+if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100} message]} {
+  utl::warn FLW 990 "first round: the setup repair stopped ($message), and goes on without buffering"
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 8
 report_worst_slack -max
 report_worst_slack -min
