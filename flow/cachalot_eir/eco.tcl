@@ -60,12 +60,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/global_route.tcl
-# Read after a global-route estimate, the extracted wires keep their values, and the nets that the repairs change or
-# add are estimated from their global routes. With the extraction alone they had no wire at all (EST-0027, the kit's
-# Liberty has no wire-load model), and buffering failed on the credit-count drivers (RSZ-0075). In a session on run
-# 24's final database this order kept the extracted -21.8 ps and the repair logged neither message.
-global_route
-estimate_parasitics -global_routing
+# Read after an estimate, the extracted wires keep their values, and the nets that the repairs change or add are
+# estimated. With the extraction alone they had no wire at all (EST-0027, the kit's Liberty has no wire-load model),
+# and buffering failed on the credit-count drivers (RSZ-0075). The estimate is the placement's: from global routes,
+# as first written, the repair stopped in run 25 on a fanout net whose route reached 1 of its 24 pins (RSZ-0074 at
+# u_insert_engine/net6650), with buffering and without.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -73,12 +73,7 @@ global_route -start_incremental
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 20 -cap_margin 10
 }
-# In run 25 the buffering move stopped this repair on a fanout net that an earlier move of the same repair had
-# changed (RSZ-0074: its global route reached 1 of 24 pins). The repair then goes on without buffering.
-if {[catch {repair_timing -setup -setup_margin 15 -repair_tns 100} message]} {
-  utl::warn FLW 990 "first round: the setup repair stopped ($message), and goes on without buffering"
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering
-}
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
 report_worst_slack -max
 report_worst_slack -min
