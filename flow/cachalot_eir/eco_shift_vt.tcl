@@ -50,7 +50,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [pin_instance $pin]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
         continue
       }

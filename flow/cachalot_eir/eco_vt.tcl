@@ -80,7 +80,7 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
   if {$slew <= $slew_limit || ![string is double -strict $slack] || abs($slack) > 1e6} {
     continue
   }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [pin_instance $pin]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
@@ -96,6 +96,70 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
   incr slew_swaps
 }
 utl::info FLW 984 "slew step: $slew_swaps drivers swapped to SL"
+
+# CAPTURE REGISTERS AND THEIR CLOCK LEAVES
+# The setup misses that the swaps leave end on registers whose paths are SL already. In run 25 there were 19, all
+# bits of the issuer's holding register behind the credit count's 17-cell load enable. Each such register becomes an
+# SL flop, whose setup time is about 4 ps shorter, and the leaf buffer that clocks it is then slowed (L, then R)
+# while worst setup improves, or it stays and total negative slack improves. That moves the capture edge later. The
+# leaves' other registers launch into the bus stages, whose slack bounds the step: in a session on run 25's
+# database, R on the six leaves took 6.3 ps from one such path, and L kept every path while setup went from -11.6 to
+# +0.03 ps. The hold guard below covers these swaps too.
+set leaves {}
+set flops 0
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_VT_MARGIN)] {
+  set inst [pin_instance [get_property $end endpoint]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set fast [threshold_variant [$inst getMaster] SL]
+  if {$fast ne "NULL"} {
+    lappend swapped "[$inst getName] [[$inst getMaster] getName] [$fast getName]"
+    replace_cell [$inst getName] [$fast getName]
+    incr flops
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    dict set leaves [[[$net getFirstOutput] getInst] getName] 1
+  }
+}
+set slowed 0
+foreach name [dict keys $leaves] {
+  set inst [$block findInst $name]
+  set original [$inst getMaster]
+  set best $original
+  set worst [sta::worst_slack_cmd max]
+  set total [sta::total_negative_slack_cmd max]
+  if {![regexp {_(SL|L|R)$} [$original getName] -> threshold]} {
+    continue
+  }
+  foreach suffix [dict get {SL {L R} L {R} R {}} $threshold] {
+    set slow [threshold_variant $original $suffix]
+    if {$slow eq "NULL" || $worst >= $::env(ECO_VT_MARGIN) * 1e-12} {
+      continue
+    }
+    replace_cell $name [$slow getName]
+    set new_worst [sta::worst_slack_cmd max]
+    set new_total [sta::total_negative_slack_cmd max]
+    if {$new_worst > $worst || ($new_worst == $worst && $new_total > $total)} {
+      set best $slow
+      set worst $new_worst
+      set total $new_total
+    } else {
+      break
+    }
+  }
+  if {[$inst getMaster] ne $best} {
+    replace_cell $name [$best getName]
+  }
+  if {$best ne $original} {
+    lappend swapped "$name [$original getName] [$best getName]"
+    incr slowed
+  }
+}
+utl::info FLW 991 [format "capture step: %d registers swapped to SL, %d of %d clock leaves slowed, setup %.2f ps" \
+  $flops $slowed [dict size $leaves] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 foreach line $swapped {
   puts "swapped $line"

@@ -36,3 +36,12 @@ proc ::threshold_variant {master suffix} {
   }
   return $other
 }
+
+# The database instance of a timing pin, or NULL for a port. Names with brackets are escaped in the database, so
+# findInst on the timing name misses them.
+proc ::pin_instance {pin} {
+  if {[$pin is_top_level_port]} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [$pin instance]]
+}
