@@ -110,8 +110,9 @@ TOP_ECO_SPLIT_LEAVES ?= 0
 TOP_ECO_REPAIR_DESIGN ?= 0
 
 # Setup margin of the threshold-voltage swaps, the kit's slew limit at the slow corner and the margin below it at
-# which a data driver is swapped to SL, in ps. The stage's own session read setup 4.1 ps more kindly than a session
-# in sign-off's order on run 25's database (+4.17 against +0.03 ps), so the setup margin covers that and a little.
+# which a data driver is swapped to SL, in ps. The stage's own session reads setup about 4 ps more kindly than a
+# session in sign-off's order, so the setup margin asks for more than that gap. On run 25's repaired database the
+# stage stopped at +4.17 ps in its own session, which was +0.03 ps in sign-off's order.
 TOP_ECO_VT_MARGIN ?= 8
 TOP_ECO_VT_SLEW_LIMIT ?= 320
 TOP_ECO_VT_SLEW_MARGIN ?= 20
