@@ -495,3 +495,48 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - not run (no wire changed)
      - 30,532
      - 4,682.1
+   * - Top closure 8, run 25, ECO with the global-route estimate in the first round
+     - first round's setup repair, stopped twice (RSZ-0074 at u_insert_engine/net6650)
+     - -30.1 (extracted, before the repair)
+     - not kept
+     - -9.7 (extracted, before the repair)
+     - not run
+     - not run
+     - not kept
+     - not kept
+   * - Top closure 8, run 25, ECO stage
+     - both repair rounds and their routing; the second round's repairs stopped at RSZ-0074
+     - -41.6 (extracted, before the second round), +16.8 (first round's estimate)
+     - not kept
+     - +4.8 (second round's estimate)
+     - 0
+     - 0 after each round's routing
+     - not kept
+     - not kept
+   * - Top closure 8, run 25, top sign-off
+     - whole sign-off, SIGNOFF FAIL (93 nets whose wires the threshold-voltage stage took off)
+     - +12.1 (93 nets without parasitics)
+     - 0
+     - +4.8 (func FF), +2.4 (shift FF)
+     - 0
+     - 26,287 DRC markers, 93 open nets
+     - see the record
+     - see the record
+   * - Top closure 8, swap stages without global routes on run 25's repaired database
+     - own timing sessions in sign-off's order (no final report, views or sign-off)
+     - +8.7
+     - 0
+     - +4.8 (func FF), +2.4 (shift FF)
+     - not run
+     - not run (0 nets without a wire)
+     - see the record
+     - see the record
+   * - Top closure 8, run 26, top sign-off
+     - swap stages and whole sign-off, SIGNOFF FAIL (routing, DRC and LVS markers first seen in run 25)
+     - +8.7
+     - 0
+     - +4.8 (func FF), +2.4 (shift FF)
+     - 0
+     - 26,445 (DRC), 0 open nets
+     - see the record
+     - see the record

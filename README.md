@@ -9,12 +9,19 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 24). The top's
-last whole sign-off is run 24's (record "Top closure 7"), SIGNOFF FAIL with 24 checks passing. Routing, LVS and
-parasitics failed there only on pending rows under which nothing failed any more, and those rows are removed, so the
-19 open nets of run 20 are gone. Setup at SS misses by 21.8 ps on 21 endpoints, hold in shift at FF by 1.9 ps on 12,
-10 pins break the data slew limit at SS and 7 clock pins the clock slew limit at TT. The project's flat timing
-reads the same setup WNS (-21.8 ps) and misses shift hold at FF by 3.3 ps.
+The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 26). The top's
+last whole sign-off is run 26's (record "Top closure 8"), SIGNOFF FAIL with 24 checks passing. Setup and hold now
+pass at every corner in both modes (+8.7 ps of setup at SS, +4.8 ps of func hold and +2.4 ps of shift hold at FF).
+The routing, DRC and LVS checks fail on 31,079 router and 26,445 DRC markers and one database wire missing from the
+GDS, which first appeared in run 25 and whose cause has not been found. Six load pins break the data slew limit at
+SS and 8 clock pins the clock slew limit at TT. The project's flat timing misses func setup at SS by 0.4 ps and shift
+hold at FF by 3.3 ps.
+
+Runs 25 and 26 closed setup and hold with two stages after the ECO's routing that swap threshold voltages only, so
+no wire changes (record "Top closure 8"). The first makes every cell on a failing setup path SL, then makes the
+registers at the last misses SL and slows their clock leaves, and swaps slow data drivers to SL. The second slows
+cells on short shift paths where functional setup has room. Every ECO session now reads the extracted wires before
+the constraints, whose port budgets refer to a register chosen by its clock arrival.
 
 Run 24 is the first top signed off with partition views whose setup and hold values carry the SDC's derates (record
 "Top closure 6"). OpenSTA's `write_timing_model` sets the derates aside while it builds a view, and the level above
@@ -28,10 +35,10 @@ Run 23 rebuilt the top from synthesis with those views, and run 24 ran its ECO a
 folder. The ECO's first round made 308 nets without a wire again and routed them, and its second round repaired
 slew and timing once more on the extracted wires (record "Top closure 7").
 
-The table gives each target against the figure of run 24, one `make signoff CORES=15` at commit 39889b9 from run
-23's build folder (record "Top closure 7"), or of the release run at commit 04c419d (record "Top release 1") where
-it names that run. The partition's stages were current in runs 23 and 24, so its figures are the release run's, and
-its sign-off passed again in run 24. Figures that rest on the SRAM's typical-only view are estimates.
+The table gives each target against the figure of run 26, one `make signoff CORES=15` at commit 1ab8f5b from run
+25's build folder (record "Top closure 8"), or of the release run at commit 04c419d (record "Top release 1") where
+it names that run. The partition's stages were current in runs 23 to 26, so its figures are the release run's, and
+its sign-off passed again in run 26. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,24 +49,24 @@ its sign-off passed again in run 24. Figures that rest on the SRAM's typical-onl
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, failed: routing, lvs, parasitics (only on their stale pending rows); open: slack, clocks, electrical | run 24 |
-| setup at SS, top | no negative slack | -21.8 ps func (21 endpoints, TNS -295.2 ps, credit count to the issuer's `hold_open` registers), shift met | run 24 |
-| hold at SS, TT and FF, top | no negative slack | func +35.4, +21.4 and +5.4 ps; shift +33.3 and +17.8 ps at SS and TT, -1.9 ps at FF (12 endpoints: `u_reg_bridge/hold_wdata[24]` to `op_wdata[24]`, and 11 request inputs of `u_partition_0`) | run 24 |
-| clock slew at TT, top | at most 60 ps | 63.1 ps on 7 of 4,723 clock pins (`u_maint_bus/gen_pair[2].data[9]`) | run 24 |
-| port skew at the request samplers | at most 41.65 ps | 15.6 ps at SS, 16.1 ps at TT, 24.6 ps at FF | run 24 |
-| data slew, top | at most 320 ps | 10 pins over at SS, none at TT and FF (worst 350.9 ps, the inverters behind bus stage registers that drive both partitions of a pair) | run 24 |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 487.0 to 585.2 ps at SS and 321.5 to 399.6 ps at FF; latest partition register 540.6 ps at SS and 359.1 ps at FF | run 24, own clock check |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass, failed: routing, drc, lvs (markers first seen in run 25), slack (only on its stale pending rows); open: clocks, electrical | run 26 |
+| setup at SS, top | no negative slack | +8.7 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[371]`), shift met | run 26 |
+| hold at SS, TT and FF, top | no negative slack | func +14.7, +10.4 and +4.8 ps; shift +12.7, +8.4 and +2.4 ps | run 26 |
+| clock slew at TT, top | at most 60 ps | 63.5 ps on 8 of 4,723 clock pins, all on one net (`u_maint_bus/gen_pair[2].data[9]`) | run 26 |
+| port skew at the request samplers | at most 41.65 ps | 14.8 ps at SS, 16.3 ps at TT, 24.6 ps at FF | run 26 |
+| data slew, top | at most 320 ps | 6 load pins over at SS, none at TT and FF (worst 341.8 ps, five on `mnt_rsp_data` nets from `u_partition_5`) | run 26 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 485.2 to 585.0 ps at SS; latest partition register 540.8 ps at SS | run 26, own clock check |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 19.0 ps at SS (244.6 to 263.7 ps), 9.5 ps at FF | run 24, own clock check |
+| partition clock pins | within 25 ps at SS and FF | 19.0 ps at SS (244.9 to 263.8 ps) | run 26, own clock check |
 | shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1000.9, 989.0 and 1027.4 ps at SS; 1005.6, 988.8 and 1015.3 ps at FF | run 24, own clock check |
-| flat timing of the hierarchy | no negative slack | func setup -21.8 ps at SS (TNS -301.0 ps), func hold +2.9 ps at FF; shift hold -3.3 ps at FF (TNS -5.2 ps), shift setup met | run 24, own flat timing |
-| top cells and area | | 30,532 cells, 4,682.1 um2 of cells, 77.8% of the core with the partitions | run 24 |
-| SLVT share | at most 25% of cells | 21.9% (partition), 20.4% (top) | run 24, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 24, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS, shift 0.44% and 0.47% (estimate) | run 24 |
+| flat timing of the hierarchy | no negative slack | func setup -0.4 ps at SS (TNS -0.7 ps), func hold +3.0 ps at FF; shift hold -3.3 ps at FF on one endpoint, shift setup met | run 26, own flat timing |
+| top cells and area | | 30,528 cells, 4,680.8 um2 of cells, 77.8% of the core with the partitions | run 26 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 20.5% (top) | run 26, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 26, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS (estimate) | run 26 |
 | static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.26% VSS, shift 1.09% and 0.97% (estimate, see *Cachalot-EIR integration notes*, section Power) | release run, both levels |
-| power | | 306.1 mW full-rate, 100.6 mW shift, at TT (estimate) | run 24 |
-| DRC, LVS, routing, top | clean | DRC 0 violations on 400 of 2,000 windows, LVS and routing pass | run 24 |
+| power | | 306.1 mW full-rate at TT (estimate) | run 26 |
+| DRC, LVS, routing, top | clean | 26,445 DRC markers, 31,079 router markers (25,499 of them Min_Area, 19,702 on M2), one wire missing from the GDS; 0 open nets | run 26 |
 | scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check | release run |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
@@ -71,23 +78,18 @@ its sign-off passed again in run 24. Figures that rest on the SRAM's typical-onl
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | release run, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | release run, sign-off mutant check |
 
-What is open is listed in `signoff/pending`, each with its figure of run 24 and the attempts recorded against it.
+What is open is listed in `signoff/pending`, each with its figure of run 26 and the attempts recorded against it.
 At the top:
 
-- Setup at SS (-21.8 ps on 21 endpoints) runs from the credit counts to the issuer's `hold_open` registers through
-  17 cells, five of them buffers in series that the design repair strung along the band. `repair_timing` cannot
-  rebuffer these drivers (RSZ-0075). The ECO's first round estimated +15.6 ps and its extracted wires gave -45.6 ps.
-- Hold in shift at FF (-1.9 ps on 12 endpoints) from `u_reg_bridge/hold_wdata[24]` to `op_wdata[24]`, and on 11
-  request inputs of `u_partition_0` (-1.5 ps at most). The ECO's shift session left every shift path at +3.1 ps or
-  more, and the functional rounds after it took up to 5 ps off. Flat timing reads -3.3 ps in shift at FF.
-- Data slew on 10 pins at SS, each the inverter behind a bus stage register that drives the same command pin of both
-  partitions of its pair; clock slew of 63.1 ps at TT on 7 pins of the band's leaves.
-- The ECO's repairs timed every net that they changed without a wire (EST-0027), since the kit's Liberty has no
-  wire-load model. The ECO now estimates those nets from global routes, and a new last stage repairs setup by
-  threshold-voltage swaps that keep every wire; on run 24's database the stage reached +3.3 ps (+2.3 ps with the
-  sign-off SPEF) with 10 swaps. Neither has run in a whole `make signoff` yet (record "Top closure 7").
-- The ECO's routing ends each round with one router marker (M3 spacing to a VSS via stack, on
-  `u_maint_bus/net7775`) that the sign-off routing check does not find on the final database.
+- Routing, DRC and LVS: 31,079 router markers (mostly Min_Area on M2), 26,445 DRC markers (mostly V1 enclosure by
+  M2) and one database wire on M2 missing from the GDS. They first appeared in run 25, while the ECO's own routing
+  ended both rounds with 0 violations, and run 24 had none. Their cause has not been found.
+- Data slew on 6 load pins at SS, five of them on `mnt_rsp_data` nets that `u_partition_5`'s outputs drive into the
+  band. They need buffers, and the ECO's second round, which repairs slew on the extracted wires, stopped at
+  RSZ-0074 (its global-route estimate) before it repaired any net.
+- Clock slew of 63.5 ps at TT on 8 pins of one tree net, whose driver sits 30 to 40 um east of its registers.
+- Flat timing misses func setup at SS by 0.4 ps and shift hold at FF by 3.3 ps, where sign-off through the views
+  passes both.
 
 The cause of the release run's misses was found in run 19 (record "Top closure 4"): the bus stage registers of pairs
 0 and 3 drive their partitions through an inverter, and the fencing script, which did not look past it, left them in
