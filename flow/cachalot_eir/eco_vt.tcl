@@ -1,15 +1,14 @@
 # DESIGN AND PARASITICS
-# The routed database after both ECO rounds, extracted here once for both corners.
+# The routed database after both ECO rounds, with its wires as the extraction stage measured them, for both corners.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_FLOW)/final_rc.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(ECO_OUT)].spef
-write_spef $spef
+# The wires come from the extraction stage (extract.tcl), which runs in a session of its own: an extraction in this
+# session would encode the wires again without the router's patch shapes, and this session writes the database.
+set spef $::env(ECO_SPEF)
 # The session has no global route: with one, every swap took the detailed wires off the nets of the swapped cell
 # (93 nets open at sign-off in run 25). The swaps below are plain replace_cell calls, which keep them.
 foreach corner $::env(CORNERS) {
