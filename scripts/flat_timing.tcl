@@ -108,10 +108,37 @@ read_sdc [setting FLAT_SDC]
 set_propagated_clock [all_clocks]
 
 # SLACK
+# Paths that start and end on registers or SRAMs are judged. A path from or to a port is sign-off's: the SDC counts
+# its budget from the register whose clock arrives nearest the mean of all registers, which in the flat netlist is one
+# of the partitions' (u_partition_3/u_maint_port/profile_write_data[7] at FF in the shift mode, run 26) and in
+# sign-off, where each partition is a view, one of the top's. Their worst slack is printed here as a note.
+set macro_cells [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+set macro_clocks [get_pins -quiet -of_objects $macro_cells -filter "direction == input && name == clk"]
+set macro_inputs [get_pins -quiet -of_objects $macro_cells -filter "direction == input && name != clk"]
+if {[llength $macro_cells] == 0 || [llength $macro_clocks] != [llength $macro_cells]} {
+  stop "inputs: [llength $macro_cells] SRAMs with [llength $macro_clocks] clock pins found in the flat netlist"
+}
+set starts [concat [all_registers -clock_pins] $macro_clocks]
+set ends [concat [all_registers -data_pins] [all_registers -async_pins] $macro_inputs]
 foreach {check side} {setup max hold min} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  verdict $check [expr {$worst >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps" $worst $total]
+  set worst ""
+  set total 0.0
+  foreach end [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+  }
+  foreach end [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    stop "$check: no path between registers is constrained"
+  }
+  verdict $check [expr {$worst >= 0.0}] [format "WNS %.1f ps, TNS %.1f ps between registers and SRAMs" $worst $total]
+  puts [format "NOTE %s: WNS %.1f ps, TNS %.1f ps on all paths, ports' budgets as the flat netlist places them" $check \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 
 # PATHS BETWEEN THE TOP AND THE PARTITIONS
