@@ -540,3 +540,12 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 26,445 (DRC), 0 open nets
      - see the record
      - see the record
+   * - Top closure 9, run 27, top sign-off
+     - extraction stage, swap stages and whole sign-off, SIGNOFF FAIL only on the stale routing, DRC and LVS rows
+     - +8.7
+     - 0
+     - +4.8 (func FF), +2.4 (shift FF)
+     - 0
+     - 0 (DRC and router rules), 0 open nets
+     - 30,528
+     - see the record
