@@ -101,8 +101,10 @@ top-final: top-route
 # then repairs the last data slew and setup misses by swaps that keep every footprint and wire, and the shift-mode
 # swap stage slows cells on the last short shift paths the same way.
 # The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
-# The final report and GDS are written from that database in the flow variant eco.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/eco
+# The final report and GDS are written from that database in the flow variant eco (TOP_ECO_VARIANT, which a trial
+# of the ECO stages sets to a name of its own).
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cachalot_eir/$(TOP_ECO_VARIANT)
 
 # Splitting the long clock leaves and the slew repair are off: on run 15 they changed 2,438 cells, and the incremental
 # global routing of their 11,247 nets had not converged after 45 minutes. Setup and hold repair alone changed 927.
@@ -114,6 +116,8 @@ TOP_ECO_REPAIR_DESIGN ?= 0
 # session in sign-off's order, so the setup margin asks for more than that gap. On run 25's repaired database the
 # stage stopped at +4.17 ps in its own session, which was +0.03 ps in sign-off's order.
 TOP_ECO_VT_MARGIN ?= 8
+# Further setup margin on paths into a partition's inputs, whose views time each pin at an ideal slew (eco_vt.tcl).
+TOP_ECO_VT_PIN_MARGIN ?= 30
 TOP_ECO_VT_SLEW_LIMIT ?= 320
 TOP_ECO_VT_SLEW_MARGIN ?= 20
 
@@ -129,14 +133,15 @@ top-eco-repair: top-final
 
 top-eco-repair-run:
 	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_0_eco_drc_*.rpt
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_eco_balance \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_balance.tcl RUN_LOG_NAME_STEM=6_0_eco_balance \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_balance.odb \
 	  ECO_BALANCE_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_balance.cells ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_balance.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_SHIFT_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_shift.cells ECO_BALANCE_CELLS=$(TOP_ECO_RESULTS)/6_0_eco_balance.cells \
 	  ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
@@ -145,26 +150,31 @@ top-eco-repair-run:
 # The swap stages and the grid have a stamp of their own, so that a change to them leaves the routed repair as it is.
 top-eco: top-eco-repair
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp \
-	  $(addprefix flow/cachalot_eir/,extract.tcl eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl pdn.tcl \
-	  upper_grid.tcl) -- $(MAKE) --no-print-directory top-eco-run
+	  $(addprefix flow/cachalot_eir/,eco_clean.tcl extract.tcl eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl \
+	  pdn.tcl upper_grid.tcl global_route.tcl) -- $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
-# The repaired database is extracted in a session that never writes it (extract.tcl says why).
+# The cleaning stage moves the cells at the routing markers that the repair stage left and routes their nets again
+# (eco_clean.tcl). The result is extracted in a session that never writes it (extract.tcl says why).
 top-eco-run:
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
-	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_CLEAN_REACH=1 \
+	  ECO_DRC_REPORTS="$(TOP_ECO_RESULTS)/6_0_eco_drc_1.rpt $(TOP_ECO_RESULTS)/6_0_eco_drc_2.rpt" ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
+	  ECO_VT_PIN_MARGIN=$(TOP_ECO_VT_PIN_MARGIN) \
 	  ECO_VT_SLEW_LIMIT=$(TOP_ECO_VT_SLEW_LIMIT) ECO_VT_SLEW_MARGIN=$(TOP_ECO_VT_SLEW_MARGIN) \
 	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_vt \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_vt \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef \
 	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb \
 	  ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) ECO_SHIFT_VT_SETUP=$(TOP_ECO_SHIFT_VT_SETUP)
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # VIEWS
 # One corner a session: with both loaded, the fast view gets the slow clock-to-output.

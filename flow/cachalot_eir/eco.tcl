@@ -293,13 +293,24 @@ set moved [eco_legalize $before]
 eco_route [concat $moved $earlier] $changed 1
 
 # SECOND ROUND ON THE ROUTED WIRES
-# The repair times the nets that it changes on global-route estimates. In run 19 their routing took setup from
-# +15.4 ps at the repair to -16.6 ps on the extracted result. The routed block is extracted here and repaired once
-# more, and only that round's changes are routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(ECO_OUT)]_routed.spef
-write_spef $spef
+# The repair times the nets that it changes on estimates. In run 19 their routing took setup from +15.4 ps at the
+# repair to -16.6 ps on the extracted result, and in run 25 from +16.8 to -41.6 ps. The routed block is extracted
+# and repaired once more, and only that round's changes are routed again.
+# The extraction runs in a session of its own on the first round's database (extract.tcl): in this session it would
+# encode every wire again without the router's patch shapes, and this session writes the database.
+set round_one [file rootname $::env(ECO_OUT)]_round1.odb
+write_db $round_one
+set ::env(EXTRACT_ODB) $round_one
+set ::env(EXTRACT_SPEF) [file rootname $::env(ECO_OUT)]_routed.spef
+if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash $::env(TOP_FLOW)/extract.tcl \
+      > [file rootname $::env(ECO_OUT)]_extract.log 2>@1} message]} {
+  utl::error FLW 958 "second round: the extraction session failed ([file rootname $::env(ECO_OUT)]_extract.log): $message"
+}
+set spef $::env(EXTRACT_SPEF)
+# The changed nets are estimated from placement, as in the first round, and the extracted wires are read over that
+# estimate. With global-route estimates both repairs of this round stopped at once in run 25 (RSZ-0074 on a route
+# kept from the first round's session), and six load pins stayed over the slew limit at sign-off.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -308,17 +319,6 @@ report_worst_slack -min
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-# The global routes kept from the first round's session predate its detailed routing: in a trial on run 20's
-# database the repair's buffering then stopped on one of them (RSZ-0074, a route that reached 1 of the net's 2 pins).
-# The block is routed globally again first, which leaves the detailed wires as they are.
-if {[catch {global_route} message]} {
-  utl::warn FLW 975 "second round: global routing again stopped, so the changed nets have no wire estimate: $message"
-} else {
-  estimate_parasitics -global_routing
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
 }
 global_route -start_incremental
 # Data slew over the limit (320 ps at SS) is repaired on the extracted wires, where the first round's estimates had

@@ -153,15 +153,20 @@ proc ::delay_pin {pin target prefix} {
 # CLOCK LEAF SLEW
 # One leaf net of the register tree gave five far sinks 66.4 ps of clock slew at TT (limit 60 ps; run 20), where its
 # other sinks had at most 44.5 ps. A larger driver (BUFx16f) left them at 58.5 ps, since the wire to them sets it.
-# Sinks whose slew at SS passes 65 ps (about 50 ps at TT: on run 20's leaf nets SS slew was 1.3 times TT's) get a
-# buffer of their own at their centre, ahead of the balance, so that it times their new arrivals.
+# Sinks whose slew at SS passes a threshold get a buffer of their own at their centre, ahead of the balance, so that
+# it times their new arrivals. On run 20's leaf nets SS slew was 1.3 times TT's.
+# Every net of the tree is searched, and only register and latch clock pins (CLK) are moved: in run 26 the worst
+# clock slew (63.5 ps at TT, 8 pins) was on clknet_4_14_0_clock_tap_leaf_2_net, a net of the trunks' last level
+# that drives registers directly and that a search of clknet_leaf_* alone passed by. On that net the slew is set by
+# the wire, not by the cells: its worst sink read 65.3 ps at SS on the routed database in a trial of this stage, and
+# 63.5 ps at TT in run 26's sign-off, so sinks over 55 ps at SS get the buffer.
 set split 0
-foreach net [get_nets -quiet clknet_leaf_*] {
+foreach net [get_nets -quiet clknet_*] {
   set far {}
   set sum_x 0
   set sum_y 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_property $pin slew_max] > 65.0} {
+    if {[get_property $pin lib_pin_name] eq "CLK" && [get_property $pin slew_max] > 55.0} {
       lappend far $pin
       set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
       incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]

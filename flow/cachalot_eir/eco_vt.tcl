@@ -43,12 +43,33 @@ set swapped {}
 # and the second (all six leaves to R) to +8.66 ps, with hold unchanged. The hold guard below covers these swaps.
 # The setup step and the capture step alternate twice: a leaf slowed in the first round makes the paths that its
 # registers launch critical, and the second setup step then speeds those up, so that the leaf can be slowed more.
+# A path into a partition's input asks for ECO_VT_PIN_MARGIN more. The partition's views hold one setup value a pin,
+# timed with an ideal slew at the pin, and the cells behind the pin are slower at the slew that the top's wire gives:
+# a pin driven at 98 ps of slew at SS read +28.6 ps of setup slack through the view and -0.4 ps in flat timing, on
+# run 26's databases (u_maint_bus/mnt_cmd_data[373] to u_partition_2).
+proc ::partition_pin {pin} {
+  set inst [pin_instance $pin]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+proc ::setup_candidates {} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(ECO_VT_MARGIN) + $::env(ECO_VT_PIN_MARGIN)}]] {
+    if {[$end slack] < $::env(ECO_VT_MARGIN) * 1e-12 || [partition_pin [get_property $end endpoint]]} {
+      lappend found $end
+    }
+  }
+  return $found
+}
 for {set round 1} {$round <= 2} {incr round} {
   set worst [sta::worst_slack_cmd max]
-  for {set pass 1} {$pass <= 10 && $worst < $::env(ECO_VT_MARGIN) * 1e-12} {incr pass} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
     set count 0
-    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_VT_MARGIN)] {
+    set candidates [setup_candidates]
+    if {[llength $candidates] == 0} {
+      break
+    }
+    foreach end $candidates {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} {
@@ -68,9 +89,9 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set before $worst
     set worst [sta::worst_slack_cmd max]
-    utl::info FLW 992 [format "setup step, round %d, pass %d: %d cells swapped to SL, setup %.2f ps" \
-      $round $pass $count [expr {$worst * 1e12}]]
-    if {$count == 0 || $worst <= $before} {
+    utl::info FLW 992 [format "setup step, round %d, pass %d: %d cells swapped to SL on %d paths, setup %.2f ps" \
+      $round $pass $count [llength $candidates] [expr {$worst * 1e12}]]
+    if {$count == 0 || ($worst <= $before && $worst < $::env(ECO_VT_MARGIN) * 1e-12)} {
       break
     }
   }

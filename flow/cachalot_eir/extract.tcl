@@ -13,4 +13,4 @@ source $::env(TOP_FLOW)/final_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
-utl::info FLW 968 "extracted [file tail $::env(EXTRACT_ODB)] into [file tail $::env(EXTRACT_SPEF)]; the database is not written"
+utl::info FLW 965 "extracted [file tail $::env(EXTRACT_ODB)] into [file tail $::env(EXTRACT_SPEF)]; the database is not written"
