@@ -549,3 +549,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0 (DRC and router rules), 0 open nets
      - 30,528
      - see the record
+   * - Top closure 9, repair and swap stages, trial t27 on run 26's routed database
+     - ECO stages to GDS in the flow variant t27 (first start stopped by hand, four stops of the swap stages)
+     - +8.4 (threshold-voltage stage)
+     - 0
+     - +5.8 (func), +2.8 (shift)
+     - not run
+     - 0 after the cleaning stage (6 after the repair)
+     - 30,558
+     - see the record
+   * - Top closure 9, run 28, top sign-off
+     - views and whole sign-off on the trial's results, SIGNOFF FAIL (clock slew on 5 pins, and the stale electrical row)
+     - +8.4
+     - 0
+     - +5.8 (func FF), +2.8 (shift FF)
+     - 0
+     - 0 (DRC and router rules), 0 open nets
+     - 30,558
+     - see the record

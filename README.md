@@ -9,17 +9,27 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 27). The top's
-last whole sign-off is run 27's (record "Top closure 9"), SIGNOFF FAIL with 25 checks passing. Setup and hold pass
-at every corner in both modes (+8.7 ps of setup at SS, +4.8 ps of func hold and +2.4 ps of shift hold at FF), and
-routing, DRC and LVS are clean: their checks failed only on pending rows with nothing left under them, which are
-removed. Six load pins break the data slew limit at SS and 8 clock pins the clock slew limit at TT. The project's
-flat timing misses func setup at SS by 0.4 ps on a path into `u_partition_2`, whose view times its input pin at an
-ideal slew.
+The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 28). The top's
+last whole sign-off is run 28's (record "Top closure 9"), SIGNOFF FAIL with 28 checks passing. One target is
+missed: 5 clock pins break the clock slew limit at TT, with up to 64.8 ps against 60 ps. They are all on one leaf
+buffer that the ECO's balance stage adds. The electrical check failed only because its pending row had nothing left
+under it, and that row is removed. The figures:
 
-Run 27 found the cause of runs 25 and 26's 31,079 router and 26,445 DRC markers. OpenROAD's extraction encodes every
-wire again and drops the router's patch shapes, and the threshold-voltage stage wrote its database after an
-extraction in the same session. Extraction now runs in a stage of its own that never writes the database.
+- Setup and hold pass at every corner in both modes: +8.4 ps of setup at SS, +5.8 ps of func hold and +2.8 ps of
+  shift hold at FF.
+- Data slew passes at every corner.
+- Routing, DRC and LVS are clean.
+- Every own check passes, flat timing included.
+
+Runs 27 and 28 found and fixed the causes of run 26's misses:
+
+- Router and DRC markers: OpenROAD's extraction encodes every wire again and drops the router's patch shapes, and
+  the threshold-voltage stage wrote its database after an extraction in the same session. Extraction now runs in
+  a session of its own that never writes the database.
+- Load-pin slews: the repair's second round now estimates from placement and repairs slew on the extracted wires.
+- Last routing markers: a cleaning stage moves the cells at the repair's last markers and routes their nets again.
+- Flat timing: the threshold-voltage stage keeps 30 ps more setup margin on paths into partition pins. The
+  partition's views time each pin at an ideal slew, which read one such path 29 ps too kindly.
 
 Runs 25 and 26 closed setup and hold with two stages after the ECO's routing that swap threshold voltages only, so
 no wire changes (record "Top closure 8"). The first makes every cell on a failing setup path SL, then makes the
@@ -39,11 +49,10 @@ Run 23 rebuilt the top from synthesis with those views, and run 24 ran its ECO a
 folder. The ECO's first round made 308 nets without a wire again and routed them, and its second round repaired
 slew and timing once more on the extracted wires (record "Top closure 7").
 
-The table gives each target against the figure of run 27, one `make signoff CORES=11` at commit e23e9d1 from run
-26's build folder (record "Top closure 9"), or of the release run at commit 04c419d (record "Top release 1") where
-it names that run. The partition's stages were current in runs 23 to 27, so its figures are the release run's, and
-its sign-off passed again in run 27. Run 27's own checks ran with the flat timing script of commit 8fd4328, which
-landed while the run was going. Figures that rest on the SRAM's typical-only view are estimates.
+The table gives each target against the figure of run 28, one `make signoff CORES=15` at commit a523916 on the
+ECO results of a trial of the same stages (record "Top closure 9"), or of the release run at commit 04c419d (record "Top release 1") where
+it names that run. The partition's stages were current in runs 23 to 28, so its figures are the release run's, and
+its sign-off passed again in run 28. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,24 +63,24 @@ landed while the run was going. Figures that rest on the SRAM's typical-only vie
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass, failed: routing, drc, lvs (only on their stale pending rows, now removed); open: clocks, electrical | run 27 |
-| setup at SS, top | no negative slack | +8.7 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[371]`), shift met | run 27 |
-| hold at SS, TT and FF, top | no negative slack | func +14.7, +10.4 and +4.8 ps; shift +12.7, +8.4 and +2.4 ps | run 27 |
-| clock slew at TT, top | at most 60 ps | 63.5 ps on 8 of 4,723 clock pins, all on one net (`u_maint_bus/gen_pair[2].data[9]`) | run 27 |
-| port skew at the request samplers | at most 41.65 ps | 14.8 ps at SS, 16.3 ps at TT, 24.6 ps at FF | run 27 |
-| data slew, top | at most 320 ps | 6 load pins over at SS, none at TT and FF (worst 341.8 ps, five on `mnt_rsp_data` nets from `u_partition_5`) | run 27 |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 485.2 to 585.0 ps at SS; latest partition register 540.8 ps at SS | run 27, own clock check |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, failed: electrical (only on its stale pending row, now removed); open: clocks (clock slew) | run 28 |
+| setup at SS, top | no negative slack | +8.4 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[297]`), shift met | run 28 |
+| hold at SS, TT and FF, top | no negative slack | func +27.8, +15.8 and +5.8 ps; shift +25.8, +13.8 and +2.8 ps | run 28 |
+| clock slew at TT, top | at most 60 ps | 64.8 ps on 5 of 4,723 clock pins, all on one leaf buffer of the ECO (`u_maint_bus/hold_cmd[608]`) | run 28 |
+| port skew at the request samplers | at most 41.65 ps | 15.1 ps at SS, 15.0 ps at TT, 23.5 ps at FF | run 28 |
+| data slew, top | at most 320 ps | met at every corner (worst 304.0 ps at SS) | run 28 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 484.9 to 585.3 ps at SS; latest partition register 541.1 ps at SS | run 28, own clock check |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 19.0 ps at SS (244.9 to 263.8 ps) | run 27, own clock check |
+| partition clock pins | within 25 ps at SS and FF | 19.1 ps at SS (245.1 to 264.2 ps), 8.4 ps at FF | run 28, own clock check |
 | shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1000.9, 989.0 and 1027.4 ps at SS; 1005.6, 988.8 and 1015.3 ps at FF | run 24, own clock check |
-| flat timing of the hierarchy | no negative slack between registers | func setup -0.4 ps at SS (TNS -0.7 ps), func hold +4.8 ps at FF; shift hold +2.4 ps at FF, shift setup met; port paths as a note (shift hold -3.3 ps at FF against a partition's reference register) | run 27, own flat timing |
-| top cells and area | | 30,528 cells, 4,680.8 um2 of cells, 77.8% of the core with the partitions | run 27 |
-| SLVT share | at most 25% of cells | 21.9% (partition), 20.5% (top) | run 27, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 27, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS (estimate) | run 27 |
+| flat timing of the hierarchy | no negative slack between registers | func setup +8.4 ps at SS, func hold +5.8 ps at FF; shift hold +2.8 ps at FF, shift setup met; port paths as a note (shift hold -2.9 ps at FF against a partition's reference register) | run 28, own flat timing |
+| top cells and area | | 30,558 cells, 4,685.6 um2 of cells, 77.8% of the core with the partitions | run 28 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 20.5% (top) | run 28, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 28, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS (estimate) | run 28 |
 | static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.26% VSS, shift 1.09% and 0.97% (estimate, see *Cachalot-EIR integration notes*, section Power) | release run, both levels |
-| power | | 306.1 mW full-rate at TT (estimate) | run 27 |
-| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 27 |
+| power | | 306.1 mW full-rate at TT (estimate) | run 28 |
+| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 28 |
 | scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check | release run |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
@@ -83,16 +92,11 @@ landed while the run was going. Figures that rest on the SRAM's typical-only vie
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | release run, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | release run, sign-off mutant check |
 
-What is open is listed in `signoff/pending`, each with its figure of run 27 and the attempts recorded against it.
-At the top:
-
-- Data slew on 6 load pins at SS, five of them on `mnt_rsp_data` nets that `u_partition_5`'s outputs drive into the
-  band. They need buffers, and the ECO's second round, which repairs slew on the extracted wires, stopped at
-  RSZ-0074 (its global-route estimate) before it repaired any net.
-- Clock slew of 63.5 ps at TT on 8 pins of one tree net, whose driver sits 30 to 40 um east of its registers.
-- Flat timing misses func setup at SS by 0.4 ps into `u_partition_2`, where sign-off through the views reads
-  +28.6 ps on the same path. The partition's views hold one setup value a pin, timed at an ideal slew, and that pin
-  sees 98 ps at SS. Views with slew-indexed setup tables would change the top's synthesis inputs and rebuild it.
+What is open is listed in `signoff/pending`, with its figure of run 28 and the attempts recorded against it.
+At the top, only the clock slew is open: 64.8 ps at TT on 5 pins of `eco_leaf_split_0_net10506`. The ECO's
+balance stage gives far clock sinks a BUFx4f of their own at their centre. With its threshold lowered to 55 ps at
+SS, it put 17 sinks spread over 58 um on one such buffer. A stronger buffer, or clusters of at most 30 um, needs
+the 1.5-hour repair stage to run again.
 
 The cause of the release run's misses was found in run 19 (record "Top closure 4"): the bus stage registers of pairs
 0 and 3 drive their partitions through an inverter, and the fencing script, which did not look past it, left them in
