@@ -156,7 +156,7 @@ database), the timing views of the placed partition with their derated setup and
 them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition and on the
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
 (`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of
-commit 6c29558 ran it in 12 min 55 s on this machine, with an empty HOME, while no other run used the cores.
+commit af3779b ran it in 15 min 36 s on this machine, with an empty HOME, while no other run used the cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
