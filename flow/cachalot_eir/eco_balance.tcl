@@ -153,37 +153,55 @@ proc ::delay_pin {pin target prefix} {
 # CLOCK LEAF SLEW
 # One leaf net of the register tree gave five far sinks 66.4 ps of clock slew at TT (limit 60 ps; run 20), where its
 # other sinks had at most 44.5 ps. A larger driver (BUFx16f) left them at 58.5 ps, since the wire to them sets it.
-# Sinks whose slew at SS passes a threshold get a buffer of their own at their centre, ahead of the balance, so that
-# it times their new arrivals. On run 20's leaf nets SS slew was 1.3 times TT's.
+# Sinks whose slew at SS passes a threshold get a buffer of their own near them, ahead of the balance, so that it
+# times their new arrivals. On run 20's leaf nets SS slew was 1.3 times TT's.
 # Every net of the tree is searched, and only register and latch clock pins (CLK) are moved: in run 26 the worst
 # clock slew (63.5 ps at TT, 8 pins) was on clknet_4_14_0_clock_tap_leaf_2_net, a net of the trunks' last level
 # that drives registers directly and that a search of clknet_leaf_* alone passed by. On that net the slew is set by
 # the wire, not by the cells: its worst sink read 65.3 ps at SS on the routed database in a trial of this stage, and
 # 63.5 ps at TT in run 26's sign-off, so sinks over 55 ps at SS get the buffer.
+# The far sinks of one net are grouped, with one buffer per group at its centre. In run 28 one buffer at the centre
+# of all 17 far sinks of clknet_leaf_102_clock_tap_leaf_1_net, which lay in two groups 50 um apart, left the
+# eastern five 40 um of wire away and at 64.8 ps at TT. A group spans at most 20 um in each direction: the groups
+# that held in run 28 spanned 10 um. The new net has no wire until it is routed, so this stage cannot time it.
 set split 0
 foreach net [get_nets -quiet clknet_*] {
   set far {}
-  set sum_x 0
-  set sum_y 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "CLK" && [get_property $pin slew_max] > 55.0} {
-      lappend far $pin
       set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend far [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $far] == 0} {
-    continue
+  set far [lsort -integer -index 1 $far]
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink pin x y
+      if {$x - $seed_x <= $reach && abs($y - $seed_y) <= $reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set pins [lmap sink $group {lindex $sink 0}]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_leaf_split_$split -net_name eco_leaf_split_${split}_net
+    utl::info FLW 973 [format "%s: %d sinks up to %.1f ps of slew at SS on a buffer of their own at (%.1f, %.1f), group %.1f by %.1f um" \
+      [get_full_name $net] [llength $pins] $worst $x $y \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+    incr split
   }
-  set worst [tcl::mathfunc::max {*}[lmap pin $far {get_property $pin slew_max}]]
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
-    -buffer_name eco_leaf_split_$split -net_name eco_leaf_split_${split}_net
-  utl::info FLW 973 [format "%s: %d sinks up to %.1f ps of slew at SS on a buffer of their own, now %.1f ps" \
-    [get_full_name $net] [llength $far] $worst [tcl::mathfunc::max {*}[lmap pin $far {get_property $pin slew_max}]]]
-  incr split
 }
 
 set latest 0.0
