@@ -107,7 +107,7 @@ PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/asap7/lookup_partition/eco
 
 partition-eco: partition-final
 	$(STAMP) $(PARTITION_BUILD)/eco.stamp -o $(PARTITION_ECO_RESULTS)/6_final.gds -s '$(PARTITION_ORFS)' \
-	  $(PARTITION_BUILD)/final.stamp flow/lookup_partition/eco.tcl -- \
+	  $(PARTITION_BUILD)/final.stamp flow/lookup_partition/eco.tcl flow/common/split_leaves.tcl -- \
 	  $(MAKE) --no-print-directory partition-eco-run
 	for file in odb gds spef v def; do cp $(PARTITION_ECO_RESULTS)/6_final.$$file $(PARTITION_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory partition-timing PARTITION_STAGE=final PARTITION_TIMING_CORNERS="slow fast typical"

@@ -128,7 +128,7 @@ TOP_ECO_SHIFT_VT_SETUP ?= 50
 
 top-eco-repair: top-final
 	$(TOP_STAMP) $(TOP_BUILD)/eco_repair.stamp -o $(TOP_ECO_RESULTS)/6_0_eco.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/final.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_balance.tcl clock_arrival.tcl eco_shift.tcl eco.tcl) flow/common/split_leaves.tcl -- \
+	  $(addprefix flow/cachalot_eir/,eco_balance.tcl clock_arrival.tcl eco_shift.tcl eco.tcl extract.tcl) flow/common/split_leaves.tcl -- \
 	  $(MAKE) --no-print-directory top-eco-repair-run
 
 top-eco-repair-run:
