@@ -567,3 +567,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0 (DRC and router rules), 0 open nets
      - 30,558
      - see the record
+   * - Top closure 10, run 29, ECO stages
+     - balance, repair and swap stages to GDS (one leaf buffer per group of far clock sinks)
+     - +8.0 (threshold-voltage stage)
+     - 0
+     - +3.3 (func), +1.3 (shift)
+     - not run
+     - 0 after the repair (cleaning stage moved nothing)
+     - 30,556
+     - see the record
+   * - Top closure 10, run 29, top sign-off
+     - views and whole sign-off, SIGNOFF PASS at both levels, every own check passing
+     - +8.0
+     - 0
+     - +3.3 (func FF), +1.3 (shift FF)
+     - 0
+     - 0 (DRC and router rules), 0 open nets
+     - 30,556
+     - 4,685.9
