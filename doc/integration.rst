@@ -8,8 +8,9 @@ Software loads its tables through a 32-bit register port on the west edge. The b
 eight lookup partitions in one row along the south and a band of shared logic across the north (*Cachalot-EIR
 specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
 
-Measured figures in these notes come from the release run, one ``make signoff`` from an empty build folder, after the
-top's ECO stage (record "Top release 1"), unless another run is named.
+Measured figures in these notes come from run 29, the ``make signoff`` that signed the block off (record "Top closure
+10"), unless another run is named. Pin positions, the floorplan and the scan chains have not changed since the release
+run (record "Top release 1"), whose figures they keep.
 
 
 Outline and pins
@@ -111,8 +112,8 @@ Insertion delay
 
 The neighbours balance their clocks against the block's registers, and the port budgets count from the mean arrival
 at them (see `Port timing`_). The limit is 595 ps from the pin at each corner (*Cachalot-EIR specification*, section
-Insertion budget). The flow's timing of the release run's final database (``make top-timing TOP_STAGE=final``, on the
-extracted wires) gives these arrivals of the rising edge after the clock pin.
+Insertion budget). The project's clock check and flat timing on run 29's final databases, on the extracted wires,
+give these arrivals of the rising edge after the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -122,27 +123,25 @@ extracted wires) gives these arrivals of the rising edge after the clock pin.
      - SS
      - FF
    * - ``clk`` at the band's 4,634 registers
-     - 487.5 to 662.4 ps, mean 568.9 ps
-     - 318.8 to 488.2 ps, mean 383.0 ps
+     - 484.9 to 582.4 ps
+     - 320.4 to 398.9 ps
    * - ``clk`` at the partitions' clock pins
-     - 228.3 to 262.2 ps
-     - 156.8 to 186.8 ps
-   * - ``clk`` at the partitions' registers (estimate)
-     - about 472.0 to 506.0 ps
-     - about 313.9 to 343.8 ps
-   * - ``reg_clk`` at the register port's 89 registers
-     - 517.7 to 519.4 ps, mean 518.5 ps
-     - 370.3 to 372.0 ps, mean 371.2 ps
+     - 245.0 to 263.7 ps
+     - 171.8 to 181.1 ps
+   * - ``clk`` at each partition's latest register
+     - 525.0 to 543.4 ps
+     - 351.2 to 360.5 ps
+   * - mean of the ``clk`` registers, as sign-off takes it for the port budgets
+     - 530.1 ps
+     - 360.7 ps
+   * - mean of the ``reg_clk`` registers
+     - 458.3 ps
+     - 323.2 ps
 
-The partitions' registers are estimated as the clock pin plus the insertion inside the partition from its view,
-243.7 ps at SS and 157.0 ps at FF. Partitions 2 and 3 have the latest clock pins (262.2 and 260.3 ps at SS) and
-partitions 6 and 7 the earliest (229.3 and 228.3 ps). The pins spread over 34.0 ps at SS and 30.0 ps at FF, over
-the 25 ps that the partitions' balance allows. The latest band register is ``u_maint_bus/mnt_cmd_data[87]``, one of
-pair 0's registers near the clock root on a far part of a cut leaf, at 662.4 ps at SS, over the 595 ps limit (see
-`Open items`_). The project's clock check, which judges the limit,
-reads the band's registers at 459.4 to 625.9 ps at SS, over the limit, and 301.1 to 462.4 ps at FF, and the
-partition clock pins at 212.5 to 244.8 ps at SS (32.3 ps apart) and 146.8 to 175.4 ps at FF (28.6 ps apart). The
-latest partition register is at 521.8 ps at SS and 353.3 ps at FF, within the limit (record "Top release 1").
+The partitions' registers are timed in the flat netlist of both levels. Partitions 6 and 7 have the latest clock
+pins at SS (263.7 and 263.0 ps) and partitions 4 and 5 the earliest (245.0 ps). The pins spread over 18.7 ps at SS
+and 9.3 ps at FF, within the 25 ps that the partitions' balance allows. The latest band register is
+``u_maint_bus/hold_cmd[608]``, one of five registers on a leaf buffer of their own, at 582.4 ps at SS.
 
 Shift clocks
 ------------
@@ -150,48 +149,42 @@ Shift clocks
 Pair j is partitions 2j and 2j+1 with the top logic in their region, and it shifts on ``scan_clk<j>``. The register
 port and both ends of the top's chains shift on ``scan_clk0`` through the register port's own multiplexer. The tester
 keeps the four shift clocks 1.0 ns apart, so that about a quarter of the flops switch at each edge, and each pair must
-arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The release run's final
-database gives these arrivals after each clock's own edge at its pin.
+arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The project's clock check on run 29's final
+database gives these arrivals, each pair's the mean of its two partition clock pins, counted from the edge of
+``scan_clk0`` at its pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 16 20 20 22
+   :widths: 10 14 20 28 28
 
    * - pair
      - partitions
      - clock, edge
-     - partition clock pins, SS
-     - partition clock pins, FF
-     - band registers, SS (mean)
+     - clock pins, SS
+     - clock pins, FF
    * - 0
      - 0, 1
      - ``scan_clk0``, 0 ns
-     - 448.2, 450.2 ps
-     - 320.7, 322.6 ps
-     - 713.0 ps over 537
+     - 426.1 ps
+     - 302.0 ps
    * - 1
      - 2, 3
      - ``scan_clk1``, 1 ns
-     - 480.5, 478.6 ps
-     - 348.1, 346.4 ps
-     - 798.6 ps over 3,684
+     - 1427.1 ps
+     - 1307.6 ps
    * - 2
      - 4, 5
      - ``scan_clk2``, 2 ns
-     - 438.4, 440.2 ps
-     - 312.9, 314.7 ps
-     - 734.6 ps over 145
+     - 2416.5 ps
+     - 2296.6 ps
    * - 3
      - 6, 7
      - ``scan_clk3``, 3 ns
-     - 429.9, 428.9 ps
-     - 304.9, 304.1 ps
-     - 704.0 ps over 357
+     - 3443.0 ps
+     - 3311.2 ps
 
-Taking each pair's arrival as the mean of its two partition clock pins, as the project's clock check does, pairs 1, 2
-and 3 follow the pair before them by about 1030, 960 and 990 ps at SS and 1026, 967 and 991 ps at FF, within the
-0.15 ns. The project's clock check on the same database measured
-1028.9, 961.7 and 990.6 ps at SS and 1024.4, 968.1 and 991.1 ps at FF (record "Top release 1").
+Pairs 1, 2 and 3 follow the pair before them by 1000.9, 989.4 and 1026.5 ps at SS and 1005.6, 989.0 and 1014.6 ps
+at FF, within the 0.15 ns.
 
 
 Resets
@@ -331,8 +324,8 @@ the top's M7 straps join each partition's M6 supply straps.
 
 The IR analysis takes the bumps as ideal sources, so the chip's drop above the bumps is not counted in the block's
 limit. The specification's limit is 3% at 1.25 times the power of each workload, and the drops of the two levels
-add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from the release
-run's sign-off at the simulated power, then their sum at 1.25 times that power and the margin to 3%. The SRAM has
+add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from run 29's
+sign-off at the simulated power, then their sum at 1.25 times that power and the margin to 3%. The SRAM has
 only a typical view, so every figure here is an estimate.
 
 .. list-table::
@@ -346,7 +339,7 @@ only a typical view, so every figure here is an estimate.
      - measured at
    * - top, bumps to the partitions' M6 pins, full-rate
      - 1.43%
-     - 1.50%
+     - 1.51%
      - 1.8%
      - ``u_partition_6`` and ``u_partition_4``
    * - partition, M6 pins to the cells, full-rate
@@ -356,26 +349,26 @@ only a typical view, so every figure here is an estimate.
      - a leaf clock buffer
    * - block, full-rate, sum x 1.25
      - 2.15%
-     - 2.26%
+     - 2.27%
      - 3%
-     - margin 0.85 and 0.74 points
+     - margin 0.85 and 0.73 points
    * - top, shift
-     - 0.77%
-     - 0.71%
+     - 0.44%
+     - 0.47%
      - 1.8%
-     - the band's west half
+     - ``u_partition_6`` and ``u_partition_4``
    * - partition, shift
      - 0.10%
      - 0.07%
      - 0.6%
      -
    * - block, shift, sum x 1.25
-     - 1.09%
-     - 0.97%
+     - 0.68%
+     - 0.68%
      - 3%
-     - margin 1.91 and 2.03 points
+     - margin 2.32 and 2.32 points
 
-The same sign-off puts the whole block at 306.0 mW in the full-rate workload and 100.4 mW in shift at TT, each
+The same sign-off puts the whole block at 306.1 mW in the full-rate workload and 100.6 mW in shift at TT, each
 partition counted with the 36.5 mW (full-rate) and 11.3 mW (shift) of its own run (estimate). The IR maps of both
 workloads at both levels are part of the hand-off.
 
@@ -488,11 +481,12 @@ The target fails if a file is missing or empty, if an abstract is older than its
 the build results. It reads the kit's cell libraries and no timing model of either level.
 
 
-Open items
-==========
+Sign-off
+========
 
-The block is not signed off. The partition passes its sign-off. The release run's top had a whole sign-off run and
-the project's own checks on its final database (record "Top release 1"), and these misses are still open.
+The block is signed off. Run 29 gave SIGNOFF PASS for ``lookup_partition`` and for ``cachalot_eir`` with the
+full-rate workload, the power and IR runs with the shift workload passed at both levels, and the project's own checks
+passed (record "Top closure 10"). The thinnest margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -502,34 +496,22 @@ the project's own checks on its final database (record "Top release 1"), and the
      - figure
      - check
    * - setup, functional, SS
-     - -11.3 ps on 14 endpoints (TNS -55.3 ps), from pair 0's bus stage near the clock root to ``u_partition_0``'s
-       ``mnt_cmd_data`` pins
+     - +8.0 ps, ``u_maint_bus/gen_credit[0].count[0]`` to ``mnt_cmd_data[292]``
      - sign-off
-   * - hold, shift, FF
-     - -6.3 ps on 2 endpoints, ``scan_in[7]`` to ``u_partition_1``
-     - sign-off
-   * - insertion delay, at most 595 ps
-     - band registers up to 625.9 ps at SS (pair 0's bus stage); 462.4 ps at FF
-     - own clock check
-   * - partition clock pins, within 25 ps
-     - 32.3 ps at SS and 28.6 ps at FF
-     - own clock check
-   * - port skew of the request samplers, at most 41.65 ps
-     - 75.7 ps at SS, 64.6 ps at TT and 59.8 ps at FF (``gen_lookup_sample[6]`` early)
-     - sign-off
-   * - clock slew at TT, at most 60 ps
-     - 4 of 4,723 clock pins, worst 137.9 ps at ``scan_lockup_32_3``
-     - sign-off
-   * - data slew, at most 320 ps
-     - 25 pins at SS, 6 at TT and 2 at FF, worst 399.6 ps at a far leaf part's clock buffer input
-     - sign-off
-   * - buffer at the clock port
-     - ``clk`` drives the four root multiplexers with no buffer between
+   * - hold, FF
+     - +3.3 ps functional and +1.3 ps shift, ``u_maint_bus/mnt_cmd_data[294]`` to the scan input of
+       ``mnt_cmd_data[304]``
      - sign-off
    * - flat timing of the whole block
-     - functional setup -136.4 ps at SS into ``u_partition_2``'s maintenance port, shift hold -9.9 ps at FF on scan
-       inputs; functional hold and shift setup met
+     - functional setup +0.3 ps at SS into ``u_partition_2``'s maintenance port, where the partition's views time
+       the pin at an ideal slew
      - own flat timing
+   * - insertion delay, at most 595 ps
+     - band registers up to 582.4 ps at SS
+     - own clock check
+   * - clock slew at TT, at most 60 ps
+     - 40.5 ps
+     - sign-off
 
 The integrator should balance against the insertion figures above, which include the late band registers, and
-should expect the partition pins' spread of about 32 ps at SS.
+should expect the partition pins' spread of about 19 ps at SS.

@@ -9,98 +9,74 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **not signed off**. The partition passes its sign-off (SIGNOFF PASS, again in run 28). The top's
-last whole sign-off is run 28's (record "Top closure 9"), SIGNOFF FAIL with 28 checks passing. One target is
-missed: 5 clock pins break the clock slew limit at TT, with up to 64.8 ps against 60 ps. They are all on one leaf
-buffer that the ECO's balance stage adds. The electrical check failed only because its pending row had nothing left
-under it, and that row is removed. The figures:
+The design is **signed off**. `make signoff CORES=15` at commit 4279956 (run 29, record "Top closure 10") gave
+SIGNOFF PASS for the partition and for the top, the power and IR runs with the shift workload passed at both levels,
+and every own check passed, flat timing included. Run 29 started from the previous run's build folder. It reused the
+stages whose stamps were current (the partition up to its ECO as run 20 built it, the top up to its routed database
+as run 23 built it) and ran the top's ECO stages, the views, both sign-offs and the own checks again.
 
-- Setup and hold pass at every corner in both modes: +8.4 ps of setup at SS, +5.8 ps of func hold and +2.8 ps of
-  shift hold at FF.
-- Data slew passes at every corner.
-- Routing, DRC and LVS are clean.
-- Every own check passes, flat timing included.
+The top's closure, in short (records "Top closure 4" to "Top closure 10"):
 
-Runs 27 and 28 found and fixed the causes of run 26's misses:
+- The bus stage registers of pairs 0 and 3 are fenced beside their partitions, which removed the release run's setup
+  miss at its cause.
+- The partition's timing views carry the SDC's derates in their setup and hold values
+  (`flow/common/derated_checks.tcl`). OpenSTA's `write_timing_model` sets the derates aside, so the earlier views
+  read every check at a partition input 15 to 38 ps too kindly at SS.
+- The ECO on the routed database balances the clocks first, then repairs in two rounds, the second on extracted
+  wires, and ends with stages that swap threshold voltages only, so no wire changes.
+- Extraction runs in a session of its own that never writes the database, because OpenROAD's extraction encodes
+  every wire again and drops the router's patch shapes.
+- Far clock sinks of a tree net get one leaf buffer per group of at most 20 um. One buffer at the centre of two
+  groups 50 um apart left five clock pins at 64.8 ps of slew at TT in run 28.
 
-- Router and DRC markers: OpenROAD's extraction encodes every wire again and drops the router's patch shapes, and
-  the threshold-voltage stage wrote its database after an extraction in the same session. Extraction now runs in
-  a session of its own that never writes the database.
-- Load-pin slews: the repair's second round now estimates from placement and repairs slew on the extracted wires.
-- Last routing markers: a cleaning stage moves the cells at the repair's last markers and routes their nets again.
-- Flat timing: the threshold-voltage stage keeps 30 ps more setup margin on paths into partition pins. The
-  partition's views time each pin at an ideal slew, which read one such path 29 ps too kindly.
-
-Runs 25 and 26 closed setup and hold with two stages after the ECO's routing that swap threshold voltages only, so
-no wire changes (record "Top closure 8"). The first makes every cell on a failing setup path SL, then makes the
-registers at the last misses SL and slows their clock leaves, and swaps slow data drivers to SL. The second slows
-cells on short shift paths where functional setup has room. Every ECO session now reads the extracted wires before
-the constraints, whose port budgets refer to a register chosen by its clock arrival.
-
-Run 24 is the first top signed off with partition views whose setup and hold values carry the SDC's derates (record
-"Top closure 6"). OpenSTA's `write_timing_model` sets the derates aside while it builds a view, and the level above
-derates a view's delay arcs only, so the earlier views read every check at a partition input 15 to 38 ps too kindly
-at SS. `flow/common/derated_checks.tcl` times those values again with the derates, and a bad case in CI shows it
-stopping on a wrong value. Run 20's figures rest on the old views, and on its layout the derated views read -13.7 ps
-of setup and -15.0 ps of shift hold. With the new views the reset path into `u_partition_3`, which flat timing
-found 17.9 ps short in run 20, passes with 17.5 ps.
-
-Run 23 rebuilt the top from synthesis with those views, and run 24 ran its ECO and sign-off from the same build
-folder. The ECO's first round made 308 nets without a wire again and routed them, and its second round repaired
-slew and timing once more on the extracted wires (record "Top closure 7").
-
-The table gives each target against the figure of run 28, one `make signoff CORES=15` at commit a523916 on the
-ECO results of a trial of the same stages (record "Top closure 9"), or of the release run at commit 04c419d (record "Top release 1") where
-it names that run. The partition's stages were current in runs 23 to 28, so its figures are the release run's, and
-its sign-off passed again in run 28. Figures that rest on the SRAM's typical-only view are estimates.
+The table gives each target against the figure of run 29, or of the release run at commit 04c419d (record "Top
+release 1") where it names that run. The partition's sign-off in run 29 gave the same figures as in the release run.
+Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | release run, sign-off bench at both levels |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,855 placed and routed | release run |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run and run 29 |
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, failed: electrical (only on its stale pending row, now removed); open: clocks (clock slew) | run 28 |
-| setup at SS, top | no negative slack | +8.4 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[297]`), shift met | run 28 |
-| hold at SS, TT and FF, top | no negative slack | func +27.8, +15.8 and +5.8 ps; shift +25.8, +13.8 and +2.8 ps | run 28 |
-| clock slew at TT, top | at most 60 ps | 64.8 ps on 5 of 4,723 clock pins, all on one leaf buffer of the ECO (`u_maint_bus/hold_cmd[608]`) | run 28 |
-| port skew at the request samplers | at most 41.65 ps | 15.1 ps at SS, 15.0 ps at TT, 23.5 ps at FF | run 28 |
-| data slew, top | at most 320 ps | met at every corner (worst 304.0 ps at SS) | run 28 |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 484.9 to 585.3 ps at SS; latest partition register 541.1 ps at SS | run 28, own clock check |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable | run 29 |
+| setup at SS, top | no negative slack | +8.0 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[292]`), shift met | run 29 |
+| hold at SS, TT and FF, top | no negative slack | func +12.0, +6.5 and +3.3 ps; shift +10.0, +4.5 and +1.3 ps | run 29 |
+| clock slew at TT, top | at most 60 ps | 40.5 ps (`u_insert_engine/left_valid`), 0 of 4,723 clock pins over | run 29 |
+| port skew at the request samplers | at most 41.65 ps | 15.1 ps at SS, 16.5 ps at TT, 24.9 ps at FF | run 29 |
+| data slew, top | at most 320 ps | met at every corner (worst 302.5 ps at SS) | run 29 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 484.9 to 582.4 ps at SS; latest partition register 540.6 ps at SS | run 29, own clock check |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 19.1 ps at SS (245.1 to 264.2 ps), 8.4 ps at FF | run 28, own clock check |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1000.9, 989.0 and 1027.4 ps at SS; 1005.6, 988.8 and 1015.3 ps at FF | run 24, own clock check |
-| flat timing of the hierarchy | no negative slack between registers | func setup +8.4 ps at SS, func hold +5.8 ps at FF; shift hold +2.8 ps at FF, shift setup met; port paths as a note (shift hold -2.9 ps at FF against a partition's reference register) | run 28, own flat timing |
-| top cells and area | | 30,558 cells, 4,685.6 um2 of cells, 77.8% of the core with the partitions | run 28 |
-| SLVT share | at most 25% of cells | 21.9% (partition), 20.5% (top) | run 28, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 28, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS (estimate) | run 28 |
-| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.26% VSS, shift 1.09% and 0.97% (estimate, see *Cachalot-EIR integration notes*, section Power) | release run, both levels |
-| power | | 306.1 mW full-rate at TT (estimate) | run 28 |
-| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 28 |
+| partition clock pins | within 25 ps at SS and FF | 18.7 ps at SS (245.0 to 263.7 ps), 9.3 ps at FF | run 29, own clock check |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1000.9, 989.4 and 1026.5 ps at SS; 1005.6, 989.0 and 1014.6 ps at FF | run 29, own clock check |
+| flat timing of the hierarchy | no negative slack between registers | func setup +0.3 ps at SS, func hold +3.3 ps at FF; shift hold +1.3 ps at FF, shift setup met; port paths as a note (shift hold -3.9 ps at FF against a partition's reference register) | run 29, own flat timing |
+| top cells and area | | 30,556 cells, 4,685.9 um2 of cells, 77.8% of the core with the partitions | run 29 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 20.4% (top) | run 29, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 29, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS, shift 0.44% and 0.47% (estimate) | run 29 |
+| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.27% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 29, both levels |
+| power | | 306.1 mW full-rate and 100.6 mW shift at TT (estimate) | run 29 |
+| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 29 |
 | scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check | release run |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
 | floorplan rules | channels at most 12 um and the other rules | 60 rules pass at the top, channels 11.93 um | release run, own floorplan check |
 | partition utilization | 54% routed | 53.7% routed | release run |
 | outline | partition at most 18,330 um2, block at most 200,000 um2 | 111.24 x 164.70 um (18,321 um2), 993.6 x 198.72 um (197,448 um2) | release run |
-| static IR drop, partition | 0.6% at simulated power | full-rate 0.29% VDD and 0.30% VSS, shift 0.10% and 0.07% (estimate) | release run |
+| static IR drop, partition | 0.6% at simulated power | full-rate 0.29% VDD and 0.30% VSS, shift 0.10% and 0.07% (estimate) | release run and run 29 |
 | DRC, LVS, routing, partition | clean | 0 violations on 41 of 204 windows, LVS and routing pass | release run |
-| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | release run, sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | release run, sign-off mutant check |
+| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | run 29, sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 29, sign-off mutant check |
 
-What is open is listed in `signoff/pending`, with its figure of run 28 and the attempts recorded against it.
-At the top, only the clock slew is open: 64.8 ps at TT on 5 pins of `eco_leaf_split_0_net10506`. The ECO's
-balance stage gives far clock sinks a BUFx4f of their own at their centre. With its threshold lowered to 55 ps at
-SS, it put 17 sinks spread over 58 um on one such buffer. A stronger buffer, or clusters of at most 30 um, needs
-the 1.5-hour repair stage to run again.
+Nothing is open. The project keeps its open items in `signoff/pending`, one row each, and the file is removed
+while the list is empty.
 
-The cause of the release run's misses was found in run 19 (record "Top closure 4"): the bus stage registers of pairs
-0 and 3 drive their partitions through an inverter, and the fencing script, which did not look past it, left them in
-the band's centre.
+Margins are thin in three places. Flat timing reads +0.3 ps of functional setup at SS on a path from the band into
+`u_partition_2`'s maintenance port, where the partition's views, which time each input pin at an ideal slew, read
+more. Hold at FF is +3.3 ps in the functional mode and +1.3 ps in shift, on a scan path in the band.
 
 Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 2) is equivalent at the
 ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sets data bit 43 of a command that
@@ -127,7 +103,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
 
 - Signed off: the partition (`signoff run signoff/lookup_partition.toml`, SIGNOFF PASS with the full-rate
   workload, and its power and IR drop with the shift workload).
-- Not signed off: the top. Its misses are listed above and in `signoff/pending`.
+- Not signed off in the release: the top, with the misses of record "Top release 1". Run 29 signed it off at
+  commit 4279956, after the release (see above).
 - Hand-off: `make handoff` writes the views of both levels into `build/handoff` (see *Cachalot-EIR integration
   notes*, section Hand-off views). On the release run's databases it built and checked all 26 views and the
   manifest, and `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the results of the
