@@ -119,6 +119,14 @@ at a latch has zero slack. The all-path shift hold at FF reads -3.9 ps, against 
 port budget's reference (record "Top closure 9"). Sign-off, which counts the budget from a top register, reads
 +1.3 ps.
 
+Hand-off
+--------
+
+``make handoff`` at commit 3423d4e wrote the views of both levels again from run 29's databases and checked the
+folder (``handoff-check: exit 0``, 26 views and the manifest). ``make flat-timing CHECKS_FROM_HANDOFF=1`` then timed
+the block flat from the folder's netlists, SPEF and SDC, with the same figures as the own check above in all four
+sessions.
+
 Stamps
 ------
 
