@@ -9,8 +9,8 @@ eight lookup partitions in one row along the south and a band of shared logic ac
 specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
 
 Measured figures in these notes come from run 29, the ``make signoff`` that signed the block off (record "Top closure
-10"), unless another run is named. Pin positions, the floorplan and the scan chains have not changed since the release
-run (record "Top release 1"), whose figures they keep.
+10"), unless another run is named. The pin positions come from the release run (record "Top release 1"), and the
+scripts that place the pins and draw the floorplan have not changed since.
 
 
 Outline and pins
@@ -255,7 +255,8 @@ Scan and memory test
 
 The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 4k to 4k+3 are partition k's chains
 0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
-follow are in *Cachalot-EIR specification*, section Test. The chains are those of the release run at both levels.
+follow are in *Cachalot-EIR specification*, section Test. The chain lengths are those that the project's scan check
+shifted through in run 29, the same as in the release run.
 
 .. list-table::
    :header-rows: 1
