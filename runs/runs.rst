@@ -585,3 +585,30 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0 (DRC and router rules), 0 open nets
      - 30,556
      - 4,685.9
+   * - Top release 2, run 30, partition (empty build folder)
+     - whole sign-off, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +7.4 (func FF), +5.4 (shift FF)
+     - 0
+     - 0
+     - 25,855
+     - 3,813.9
+   * - Top release 2, run 30, top ECO stages (empty build folder)
+     - final report before the ECO, then the ECO stages to GDS
+     - -30.1 before, +8.0 after (threshold-voltage stage)
+     - see the record
+     - +3.3 (func FF), +1.3 (shift FF)
+     - 0
+     - 0 after the repair
+     - 30,556
+     - 4,685.9
+   * - Top release 2, run 30, top sign-off (empty build folder)
+     - whole sign-off at both levels, both workloads and the own checks, SIGNOFF PASS, ``signoff: exit 0``
+     - +8.0
+     - 0
+     - +3.3 (func FF), +1.3 (shift FF)
+     - 0
+     - 0 (DRC and router rules), 0 open nets
+     - 30,556
+     - 4,685.9

@@ -9,11 +9,12 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **signed off**. `make signoff CORES=15` at commit 4279956 (run 29, record "Top closure 10") gave
-SIGNOFF PASS for the partition and for the top, the power and IR runs with the shift workload passed at both levels,
-and every own check passed, flat timing included. Run 29 started from the previous run's build folder. It reused the
-stages whose stamps were current (the partition up to its ECO as run 20 built it, the top up to its routed database
-as run 23 built it) and ran the top's ECO stages, the views, both sign-offs and the own checks again.
+The design is **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
+clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
+machine). It rebuilt both levels from the RTL to GDS, ECO stages included, and gave SIGNOFF PASS for the partition
+and for the top; the power and IR runs with the shift workload passed at both levels, and every own check passed,
+flat timing included (`signoff: exit 0`). Every figure that it shares with run 29 at commit 4279956 (record "Top
+closure 10"), which had reused the earlier stages of previous runs, came out the same.
 
 The top's closure, in short (records "Top closure 4" to "Top closure 10"):
 
@@ -30,7 +31,8 @@ The top's closure, in short (records "Top closure 4" to "Top closure 10"):
   groups 50 um apart left five clock pins at 64.8 ps of slew at TT in run 28.
 
 The table gives each target against the figure of run 29, or of the release run at commit 04c419d (record "Top
-release 1") where it names that run. The partition's sign-off in run 29 gave the same figures as in the release run.
+release 1") where it names that run. Run 30 from an empty build folder gave every figure of the table again. The
+partition's sign-off in run 29 and run 30 gave the same figures as in the release run.
 Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
@@ -110,7 +112,7 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   manifest (record "Top release 1"). On run 29's databases it did the same at commit 3423d4e, and
   `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the figures of the table (record
   "Top closure 10").
-- Rebuild: `make signoff` from a clean checkout (about 4.5 hours on 15 cores), then `make handoff`.
+- Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30), then `make handoff`.
 
 The RTL was frozen at commit f8a0993. One change followed, with a report as its reason: commit 663ddc9 gives the
 issuer's holding registers registered load enables, one copy per 32-bit slice, because run 13 missed setup by 135 ps
