@@ -90,6 +90,13 @@ stages gave those of run 29 step by step, so the flow repeats from an empty buil
 The layout picture drawn from run 30's final DEF is byte for byte the committed one, and so are the four IR maps
 that the run drew again.
 
+Hand-off
+--------
+
+``make handoff CORES=15`` at commit 8aadab2 (04:43 to 05:06, beside a CI run on a clean clone) wrote the views of
+both levels again from run 30's databases and checked the folder (``handoff-check: exit 0``, 26 views and the
+manifest). Flat timing from the hand-off folder was not run again on run 30's databases.
+
 Not done
 --------
 

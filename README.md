@@ -111,7 +111,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   notes*, section Hand-off views). On the release run's databases it built and checked all 26 views and the
   manifest (record "Top release 1"). On run 29's databases it did the same at commit 3423d4e, and
   `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the figures of the table (record
-  "Top closure 10").
+  "Top closure 10"). On run 30's databases it built and checked them again at commit 8aadab2 (record "Top
+  release 2").
 - Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30), then `make handoff`.
 
 The RTL was frozen at commit f8a0993. One change followed, with a report as its reason: commit 663ddc9 gives the
@@ -136,7 +137,8 @@ database), the timing views of the placed partition with their derated setup and
 them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition and on the
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
 (`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of
-commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores.
+commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
+commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
