@@ -285,7 +285,7 @@ module control_regs
               WORD_ENG_KEY_HI: key_high <= operation_wdata[1:0];
               WORD_ENG_DATA: entry_data <= operation_wdata[29:0];
               WORD_ENG_CMD: begin
-                if (engine_busy || bist_running) begin
+                if (engine_op_known && (engine_busy || bist_running)) begin
                   error[1] <= 1'b1;
                 end else if (engine_op_known) begin
                   engine_start <= 1'b1;

@@ -31,6 +31,10 @@ module reg_bridge (
   logic [15:2] hold_addr;
   logic [31:0] hold_wdata;
   logic [31:0] hold_rdata;
+  logic reset_notice;
+  logic notice_seen;
+  logic notice_taken;
+  logic taken_seen;
 
   // REGISTER SIDE
   // The acknowledge synchronizer restarts at 0 with this side. The core has dropped ack_level by then,
@@ -42,21 +46,58 @@ module reg_bridge (
     .q(ack_seen)
   );
 
+  sync_2ff u_sync_notice (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .d(reset_notice),
+    .q(notice_seen)
+  );
+
+  // Core reset notice, returned as a level
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      notice_taken <= 1'b0;
+    end else begin
+      notice_taken <= notice_seen;
+    end
+  end
+
+  logic notice_event;
+  logic ack_valid;
+  logic ack_recent;
+  logic [1:0] ack_age;
+  logic replay;
   logic start;
 
-  assign start = !req_level && reg_req && !ack_seen;
+  // The core reset clears ack_level at the edge that wipes the core, but an acknowledge already in u_sync_ack
+  // still arrives. Until the notice has been returned such an acknowledge is ignored, and one that reached
+  // reg_ack in the three cycles before the notice repeats its transfer, because the reset may have wiped it.
+  assign notice_event = notice_seen && !notice_taken;
+  assign ack_valid = ack_seen && !notice_seen && !notice_taken;
+  assign ack_recent = reg_ack || ack_age[0] || ack_age[1];
+
+  assign start = !req_level && reg_req && !ack_seen && !reg_ack && !ack_age[0] && !notice_event;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       req_level <= 1'b0;
       reg_ack <= 1'b0;
+      ack_age <= 2'b00;
+      replay <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
-      if (start) begin
+      ack_age <= {ack_age[0], reg_ack};
+      if (notice_event) begin
+        if (ack_recent) begin
+          req_level <= 1'b1;
+          replay <= 1'b1;
+        end
+      end else if (start) begin
         req_level <= 1'b1;
-      end else if (req_level && ack_seen) begin
+      end else if (req_level && ack_valid) begin
         req_level <= 1'b0;
-        reg_ack <= 1'b1;
+        replay <= 1'b0;
+        reg_ack <= !replay;
       end
     end
   end
@@ -70,7 +111,7 @@ module reg_bridge (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (req_level && ack_seen) begin
+    if (req_level && ack_valid && !replay) begin
       reg_rdata <= hold_rdata;
     end
   end
@@ -93,7 +134,23 @@ module reg_bridge (
   core_state_t core_state;
   logic accept;
 
-  assign accept = core_state == CORE_IDLE && req_seen;
+  assign accept = core_state == CORE_IDLE && req_seen && !reset_notice && !taken_seen;
+
+  // Every core reset raises the notice, and no transfer is taken until the register side has returned it
+  sync_2ff u_sync_taken (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(notice_taken),
+    .q(taken_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_notice <= 1'b1;
+    end else if (taken_seen) begin
+      reset_notice <= 1'b0;
+    end
+  end
 
   // A request level that falls during an operation means the register side was reset. The operation
   // completes without an acknowledge, so a new request is later taken fresh from the holding registers.
@@ -106,7 +163,7 @@ module reg_bridge (
       op_valid <= accept;
       case (core_state)
         CORE_IDLE: begin
-          if (req_seen) begin
+          if (accept) begin
             core_state <= CORE_BUSY;
           end
         end
