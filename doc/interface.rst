@@ -840,8 +840,12 @@ specification*, section Resets.
        cut off this way may or may not have been executed. The host keeps ``reg_req`` low.
      - A transfer raised in the first ``reg_clk`` cycle after the reset is executed once.
    * - register port, ``rst_n``
-     - No acknowledge is given. A transfer that is waiting or is started stays pending in the register side.
-     - The pending transfer is executed once and acknowledged. If it had run before the reset, it runs again.
+     - No acknowledge is given, including one that was on its way when the reset reached the core. A transfer that
+       is waiting or is started stays pending in the register side.
+     - The pending transfer is executed once and acknowledged. If it had run before the reset, it runs again. A
+       transfer acknowledged after the reset reached the core, or less than one ``reg_clk`` cycle before, is run
+       again before the next transfer and without a second acknowledge, so a write acknowledged after the reset
+       reached the core is in effect after it.
    * - maintenance port of a partition
      - The top and the partitions enter and leave reset at one edge, so no command is sent into a partition in reset
        and no credit or beat comes back to an issuer in reset. ``mnt_rsp_*`` pulses are 0.

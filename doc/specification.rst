@@ -259,6 +259,17 @@ acknowledge level each passing a two-flop synchronizer (``sync_2ff``).
   level. The core side then drops the acknowledge level.
 - If the core side sees the request level low while an operation is still running, it finishes the operation without
   raising the acknowledge level and returns to idle. The next request is then accepted fresh.
+- Every core reset raises a reset notice in the core side. The register side takes it in through a third
+  ``sync_2ff`` and returns it as a level through a fourth. The core side takes no request while the notice stands or
+  while it still sees the return.
+- From the edge at which the register side takes the notice in until it has returned it, the register side ignores
+  its synchronized acknowledge level, because an acknowledge raised before the reset can still be inside the
+  synchronizer while the reset has wiped the operation it reports. A handed-over transfer keeps its request level and
+  runs again after the reset.
+- A transfer whose ``reg_ack`` came in one of the three ``reg_clk`` cycles before the notice was taken in is run
+  again after the reset, before the next transfer and without a second ``reg_ack``. The register side starts no
+  transfer in the two cycles after ``reg_ack`` or at the edge that takes the notice in, so the holding registers
+  still hold it.
 
 The holding registers are launched in ``reg_clk`` and read in ``clk`` two or more core cycles after the request level
 that qualifies them, so their paths are bounded by one core period with a maximum-delay constraint and have no hold
@@ -303,23 +314,32 @@ tree gives these cycles.
        entries empty, profile valid bits clear (their clock gates open during reset), lookup enables clear, BIST fail
        bits clear, the engine idle with status code 0, the issuer with four credits per partition and empty source
        FIFOs, the bus stages empty, the BIST controller idle, the error bits and counters zero, and the bridge's core
-       side idle with its acknowledge level low.
+       side idle with its acknowledge level low and its reset notice raised.
    * - a+3 to b+3
-     - Reset holds. No result appears, requests are ignored and no command moves. The acknowledge level stays low,
-       so ``reg_ack`` stays low. A transfer that the register side had handed over keeps its request level high.
+     - Reset holds. No result appears, requests are ignored and no command moves. The acknowledge level stays low.
+       The register side takes the notice in two or three ``reg_clk`` edges after a+3 and from then ignores its
+       acknowledge synchronizer until it has returned the notice, so an acknowledge that was already inside the
+       synchronizer gives no ``reg_ack``. A transfer that the register side had handed over keeps its request level
+       high.
    * - b
      - The synchronizer's first flop rises.
    * - b+1, b+2, b+3
      - The synchronizer output, the root stage and the pair stages (with the partitions' ``rst_n``) rise in turn.
    * - b+4
-     - First normal edge. A request sampled here gives its result after edge b+8. The core side's synchronizer
-       samples the request level, and a waiting transfer is seen after edge b+5 and executed once.
+     - First normal edge. A request sampled here gives its result after edge b+8. The core side takes no transfer
+       until the register side has returned the notice and withdrawn the return. A waiting transfer is then executed
+       once, typically three to four ``reg_clk`` cycles after b+3, and at most eight ``reg_clk`` cycles after a+3 or
+       five after b+3, whichever is later.
 
 Requests in flight at edge a+3 are dropped with no result. A command that the engine or BIST had in progress is
 abandoned. Each move is atomic, but a key held in a stash is lost and the SRAMs keep their contents, so after a core
-reset software clears the tables or runs BIST before setting lookup enables. A transfer whose acknowledge had not
-reached the register side before the reset is run again after it, so a write is in effect after its acknowledge even
-when the first execution was wiped.
+reset software clears the tables or runs BIST before setting lookup enables.
+
+The register side runs again the transfer whose ``reg_ack`` came in one of the three ``reg_clk`` cycles before it
+took the notice in. These are every transfer acknowledged after edge a+3, whose execution the reset may have wiped,
+and possibly one acknowledged less than one ``reg_clk`` cycle before a+3. The repeat runs after the reset, before any
+later transfer, and gives no second ``reg_ack``. A write acknowledged after a+3 is therefore in effect once the reset
+has ended, and a write acknowledged more than one ``reg_clk`` cycle before a+3 is wiped like any other register.
 
 The testbench relies only on these bounds, which hold whenever the reset reaches the logic within four edges and
 leaves it within four edges. Results of requests sampled at or before edge a-3 appear. No result appears after edges

@@ -81,8 +81,8 @@ reason = "each reset pin asserts asynchronously and is released through a two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.req_level", "u_reg_bridge.ack_level"]
-reason = "the four-phase handshake's request and acknowledge levels, each through a two-flop synchroniser"
+from = ["u_reg_bridge.req_level", "u_reg_bridge.ack_level", "u_reg_bridge.reset_notice", "u_reg_bridge.notice_taken"]
+reason = "the four-phase handshake's request and acknowledge levels and the core reset notice and its return, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
