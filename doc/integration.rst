@@ -104,8 +104,9 @@ Clocks and modes
      - 1
      - Scan shift. Pair j's logic runs on ``scan_clk<j>`` and the register-port logic on ``scan_clk0``.
 
-The clock multiplexers at the root select by ``test_mode`` and are not glitch-free. Change ``test_mode`` only while
-the clocks are stopped or both resets are asserted.
+``clk`` and ``reg_clk`` may each be stopped and restarted outside its reset, and work in progress then resumes. The
+clock multiplexers at the root select by ``test_mode`` and are not glitch-free. Change ``test_mode`` only while the
+clocks are stopped or both resets are asserted.
 
 Insertion delay
 ---------------
@@ -379,7 +380,11 @@ What the block expects of its neighbours
 
 - The next-hop stage sends at most one request per pipe and cycle with no backpressure, and leaves at least one idle
   cycle in every 128 on each pipe. Table updates of a pipe use only its idle cycles, so a pipe that never leaves one
-  stalls its table updates, and with them the engine's busy flag.
+  stalls its table updates, and with them the engine's busy flag and any profile or enable write to that pipe that
+  is queued behind them, the ``LOOKUP_EN`` write that would disable the pipe included. Such a write holds the
+  register port when the pipe's four queue places are taken (during a CLEAR, for example), because it is acknowledged
+  only once issued. A profile read of any pipe holds the port while the engine's bucket read of that pipe waits,
+  since the block has one read outstanding at a time. The register port resumes once the pipe leaves an idle cycle.
 - The rewrite pipeline takes each result when it comes. There is no backpressure on results.
 - The register host holds each request until ``reg_ack``, keeps ``reg_req`` low while ``reg_rst_n`` is low, and
   starts one transfer at a time.

@@ -168,7 +168,7 @@ The key is request[57:24], 34 bits (key type, local port, virtual network).
      - Rewrite operation passed to the rewrite pipeline
 
 The default profile, used for an entry that is not valid or an index at or above ``PROFILE_DEPTH``, is MTU 16383 and
-rewrite 0. ``PROFILE_DEPTH`` is planned at 64 and set between 40 and 64 at the first synthesis.
+rewrite 0. ``PROFILE_DEPTH`` is 64 in the block.
 
 .. list-table:: Result (56 bits)
    :header-rows: 1
@@ -250,7 +250,7 @@ order, one result per request. The pipe needs no idle cycle for this, and the re
 
 ``mtu_drop`` is ``length`` greater than the MTU of the profile used, for hits and misses alike, and ``handle`` is the
 request's. A key is held at most once, in a slot or in the stash. Should the same key be in several places, slots win
-over the stash, the lower way wins and slot 0 wins over slot 1.
+over the stash, the lower way wins, slot 0 wins over slot 1, and the lower stash entry wins over a higher one.
 
 
 Partition ports
@@ -397,13 +397,13 @@ per cycle.
    * - 5
      - ``OP_STASH_CLEAR``
      - no
-     - All eight entries empty
+     - All eight entries empty, except one that the command's own stash write fills
      - none
    * - 6
      - ``OP_PROFILE_WRITE``
      - no
-     - Entry ``mnt_cmd_bucket[5:0]`` takes ``mnt_cmd_data[27:0]`` and its valid bit is set. Ignored for an index at or
-       above ``PROFILE_DEPTH``.
+     - Entry ``mnt_cmd_bucket[5:0]`` takes ``mnt_cmd_data[27:0]`` and its valid bit is set. The entry changes one edge
+       after the command retires. Ignored for an index at or above ``PROFILE_DEPTH``.
      - none
    * - 7
      - ``OP_PROFILE_READ``
@@ -443,11 +443,13 @@ Rules of the maintenance port:
   executes, which for ``OP_BUCKET_WRITE`` is the edge of the SRAM write. The engine uses it with ``OP_BUCKET_WRITE``
   and ``OP_STASH_ONLY``. For a read command that carries one, whether the beats show the entry before or after the
   write is not defined.
-- A command retires when it has executed and, for a command with beats, when its last beat has left. Each command gives
-  one ``mnt_rsp_credit`` pulse, in command order. A read's credit is in the same cycle as its last beat.
+- A command retires at the edge that raises its ``mnt_rsp_credit`` pulse, and a command with beats retires with its
+  last beat, so a read's credit is in the same cycle as that beat. Each command gives one credit, in command order.
+  Stash, SRAM, enable and fail-bit writes are in effect from the cycle of the credit. A profile write is the
+  exception (see ``OP_PROFILE_WRITE``), and a command queued behind it still sees the new entry.
 - The beats of one command leave in ascending order, not necessarily in consecutive cycles.
-- At most four commands are outstanding to a partition, counted from ``mnt_cmd_valid`` to the credit. An assertion in
-  the partition checks this.
+- At most four commands are outstanding to a partition, counted from ``mnt_cmd_valid`` to the credit. A command may be
+  presented in the cycle of the credit that frees its place. An assertion in the partition checks this.
 - Lookups see the stash and the SRAMs as of one edge. A write executed in idle cycle t updates both at edge t+1, and a
   request whose L1 cycle is t+1 or later sees both new, while earlier requests see both old.
 - Reads (ops 2, 4, 7, 10) are not broadcast, since their beats are OR-combined on the way up. A read does not have
@@ -504,8 +506,9 @@ which lasts one ``reg_clk`` cycle. Read data is valid with ``reg_ack``. The host
 transfer in the cycle after ``reg_ack``, and the bridge takes it once the previous handshake has closed. Transfers
 execute one at a time and in order, each of them once (a core reset is the exception, see `Where requests meet`_).
 
-A transfer to a plain register reaches its acknowledge in about five ``reg_clk`` cycles, and back-to-back transfers
-take about eight cycles each (estimate). A profile or enable write is acknowledged once its commands are issued, and
+At the clock periods of the top ports, ``reg_ack`` of a transfer to a plain register comes five ``reg_clk`` cycles
+after ``reg_req`` rises, and back-to-back transfers take seven cycles each. The phase between ``reg_clk`` and ``clk``
+does not change these counts. A profile or enable write is acknowledged once its commands are issued, and
 a profile read when its beat returns. Under full traffic these can wait for queued SRAM commands, up to about 1,000
 ``clk`` cycles (estimate).
 
@@ -682,10 +685,10 @@ has returned. The other ``ENG_STATUS`` fields and ``ENG_RESULT`` are defined onl
      - CLEARED
      - CLEAR done
 
-``moves`` counts the bucket writes of the last INSERT that also wrote a stash entry. It is 0 for an insert into a free
-slot or in place, and at most 16, the walk's limit, which counts the first eviction. ``left in stash`` is set when the
-last INSERT ended with an entry in the stash. Only INSERT changes these two fields. ``ENG_RESULT`` is defined after a
-FIND that returned FOUND.
+``moves`` counts the bucket writes of the last INSERT that also wrote a stash entry, at most 16, the walk's limit,
+which counts the first eviction. ``left in stash`` is set when the last INSERT ended with an entry in the stash. Both
+are 0 after an INSERT that evicts no entry, whatever its code. Only INSERT changes these two fields. ``ENG_RESULT`` is
+defined after a FIND that returned FOUND.
 
 Memory BIST
 -----------
@@ -710,8 +713,9 @@ Counters
 
 ``CNT_LOOKUP[k]`` counts the cycles with ``req_valid[k]`` at the block's input, including requests of a disabled
 pipe and of key type 0. ``CNT_HIT[k]`` and ``CNT_DROP[k]`` count results with ``hit`` and with ``mtu_drop``, misses
-included for the drop count. They are 32 bits wide, wrap and clear at core reset. They trail the pins by a few cycles,
-and the three counters of a pipe are not sampled in the same cycle.
+included for the drop count. They are 32 bits wide, wrap and clear at core reset. They trail the pins by at most five
+``clk`` cycles. A request is counted two cycles after the edge that samples it, and a result five cycles after the
+edge that raises its ``res_valid``, so the three counters of a pipe are not sampled in the same cycle.
 
 Refusals
 --------
@@ -760,16 +764,19 @@ Where requests meet
        with no miss.
    * - Profile write during lookups
      - The 28-bit entry changes at one edge. A result uses the old or the new profile whole, not a mix. Results whose
-       L3 cycle follows the edge use the new one. The edge comes after the write's acknowledge, after the commands
-       queued before it, so the order against traffic in between is free.
+       L3 cycle follows the edge use the new one. The edge follows the commands queued before the write. It can come
+       before the write's acknowledge, and under traffic that leaves one idle slot in 128 cycles it comes at most
+       about 400 ``clk`` cycles after it (three SRAM commands ahead, one idle slot each). The order against traffic
+       in that window is free.
    * - Profile write, then an insert that uses it
      - If the insert is started after the profile write's acknowledge, its first hit uses the new profile, because the
        partition executes commands in issue order.
    * - Profile write, then a read of the same entry
      - The read returns the written value.
    * - ``LOOKUP_EN`` write during traffic
-     - Requests whose L1 cycle follows the ``OP_ENABLE_WRITE`` edge use the new enable. The order against traffic
-       between the acknowledge and that edge is free.
+     - Requests whose L1 cycle follows the ``OP_ENABLE_WRITE`` edge use the new enable. As for a profile write, the
+       edge can come before the acknowledge and comes at most about 400 ``clk`` cycles after it under traffic that
+       leaves one idle slot in 128 cycles. The order against traffic in that window is free.
    * - Two register transfers back to back
      - Both execute once, in order. The second starts when the bridge has seen the first's acknowledge level fall.
    * - Commands of two sources to one partition
@@ -807,9 +814,11 @@ Where requests meet
      - STASH_FULL, nothing written, present keys still found. An update or an insert into a free slot is still
        accepted.
    * - Profile or enable write while the engine has four commands queued at the partition (SR-1)
-     - The write waits in the issuer for that partition's next credit, at most about 140 cycles under traffic (one
-       idle slot and the bus latency), and is then issued and acknowledged. Each credit goes back to the source that
-       sent the command, so the engine does not report done early.
+     - The write waits in the issuer for a credit of that partition. The round robin may give the first returned
+       credit to the engine and the next one to the write, so under traffic that leaves one idle slot in 128 cycles
+       the wait is at most about 270 ``clk`` cycles (two idle slots and the bus latency). The write is then issued
+       and acknowledged. Each credit goes back to the source that sent the command, so the engine does not report
+       done early.
    * - Cuckoo move needing a bucket and a stash write (SR-2)
      - One command carries both, and both take effect at one edge.
    * - Register-port reset while the core runs a handed-over operation (SR-3)

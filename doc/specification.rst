@@ -122,8 +122,10 @@ Maintenance port
 The partition executes maintenance commands strictly in order from a queue of four (``QUEUE_DEPTH``). All
 ``mnt_*`` signals are registered at the partition edge on both sides. SRAM commands (bucket write, bucket read and BIST
 read) execute only in an idle slot, and other commands execute as soon as they reach the head of the queue, one
-per cycle. A command retires when it has executed and, for a read, when its last beat has left. Each retired command
-returns one credit.
+per cycle. A command retires in the cycle in which it executes or, for a read, in the cycle of its last beat, and each
+retired command returns one credit. Its stash, SRAM and enable writes take place at the edge that ends that cycle. A
+profile write is applied one edge later, so that the write decode in front of the profile table's clock gates has a
+cycle of its own, and a profile read queued behind it captures later still and sees the new entry.
 
 A bucket write carries the whole 128-bit word, because the SRAM has no write mask. A command may also carry a stash
 write, which takes effect at the same clock edge as the SRAM write. This is what makes a cuckoo move atomic. A lookup
@@ -858,7 +860,8 @@ reach 1190.48.
 
 Maintenance rates follow from the idle slots. Under full traffic a partition executes one SRAM command per 128
 cycles. With the pipe disabled, all cycles are idle and the rate is set by the four credits over the bus round trip of
-about eleven to twelve cycles, with the holding register (estimate).
+about eleven to twelve cycles, with the holding register (estimate). The times in the table, the BIST time included,
+are typical figures, not bounds.
 
 .. list-table::
    :header-rows: 1
@@ -866,7 +869,7 @@ about eleven to twelve cycles, with the holding register (estimate).
 
    * - operation
      - full traffic
-     - pipe disabled (estimate)
+     - pipe disabled (estimate, typical)
    * - insert into a free slot (read, write)
      - 2 x 128 cycles, 0.21 us
      - about 20 cycles
