@@ -71,8 +71,8 @@ Block structure
      - ``clock_mux``, ``clock_gate``, ``sync_2ff`` and ``bucket_ram``, the only places where kit cells and the SRAM are
        instantiated
 
-``PROFILE_DEPTH`` is planned at 64. The accepted range is 40 to 64, and the final value is set at the first synthesis
-to bring the partition nearest 22,000 cells.
+``PROFILE_DEPTH`` is 64 in the block. The accepted range was 40 to 64, and 64 brought the partition nearest 22,000
+cells at the first synthesis.
 
 
 Lookup pipeline
