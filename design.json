@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=moves", "+test=profile", "+test=profile_table", "+test=stash",
                  "+test=clear", "+test=bist +sram_fault", "+test=core_reset", "+test=reg_reset", "+test=shift",
-                 "+test=regs"]
+                 "+test=regs", "+test=bridge_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/eir_ref_model.sv",

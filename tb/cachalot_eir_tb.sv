@@ -15,6 +15,7 @@ module cachalot_eir_tb;
   localparam int ENGINE_CYCLE_LIMIT = 60000;     // a clear under full traffic takes about 33,000
   localparam int ERROR_LIMIT = 20;
   localparam real REG_HALF_NS = 2.5;
+  localparam real REG_PERIOD_NS = 2.0 * REG_HALF_NS;
   localparam real REG_DRIVE_NS = 1.0;
   localparam real SCAN_HALF_NS = 2.0;
   localparam int SHIFT_CYCLES = 3000;            // longer than the longest chain, so every flop sees random data
@@ -130,17 +131,23 @@ module cachalot_eir_tb;
     logic [31:0] write_data;
     logic [31:0] read_data;
     bit keep_request;
+    bit next_after_ack;                          // next transfer in the cycle after reg_ack, not during it
     bit acknowledged;
     bit done;
+    realtime raised_time;
+    realtime ack_time;                           // reg_clk edge that raised reg_ack
 
     function new(bit write_value, logic [15:0] address_value, logic [31:0] data_value, bit keep_value);
       write = write_value;
       address = address_value;
       write_data = data_value;
       keep_request = keep_value;
+      next_after_ack = 1'b0;
       read_data = '0;
       acknowledged = 1'b0;
       done = 1'b0;
+      raised_time = 0.0;
+      ack_time = 0.0;
     endfunction
   endclass
 
@@ -191,6 +198,7 @@ module cachalot_eir_tb;
   int period_ps;
   int unsigned random_state;
   int error_count;
+  int error_limit;
   longint step;
   bit checking;
   bit finished;
@@ -218,6 +226,9 @@ module cachalot_eir_tb;
   longint reset_release_step;
   longint transition_until_step;
   longint first_answered_step;
+  bit rst_n_sampled;
+  int edges_after_assert;
+  realtime reset_wipe_time;                      // edge a+3 of the last core reset
 
   register_transfer register_queue [$];
   event register_done;
@@ -227,6 +238,9 @@ module cachalot_eir_tb;
   bit reg_abort;
   bit reg_ack_before;
   bit reg_quiet_check;
+  int transfers_raised;
+  int acks_counted;
+  realtime last_ack_time;
 
   bit engine_lo_known;
   bit [31:0] engine_lo;
@@ -266,7 +280,7 @@ module cachalot_eir_tb;
   // ERRORS
   function automatic void report_error(string message);
     error_count++;
-    if (error_count <= ERROR_LIMIT) $display("BENCH ERROR at %0t step %0d: %s", $realtime, step, message);
+    if (error_count <= error_limit) $display("BENCH ERROR at %0t step %0d: %s", $realtime, step, message);
   endfunction
 
   task automatic finish_run();
@@ -282,6 +296,7 @@ module cachalot_eir_tb;
       hits += hits_seen[k];
       drops += drops_seen[k];
     end
+    if (test_name == "bridge_reset") report_bridge_counts();
     $display("run %s: %0d results judged (%0d hits, %0d drops), %0d engine commands, %0d core cycles", test_name,
              results, hits, drops, engine_commands, step);
     if (error_count == 0) begin
@@ -523,7 +538,7 @@ module cachalot_eir_tb;
     step++;
     for (int k = 0; k < PIPES; k++) check_pipe(k);
     for (int k = 0; k < PIPES; k++) drive_pipe(k);
-    if (error_count >= ERROR_LIMIT && !finished) finish_run();
+    if (error_count >= error_limit && !finished) finish_run();
   end
 
   task automatic wait_cycles(int cycles);
@@ -576,6 +591,13 @@ module cachalot_eir_tb;
     reg_ack_before = reg_ack;
   end
 
+  // reg_ack cycles on the pin, counted apart from the host
+  always begin : ack_counter
+    @(posedge reg_clk);
+    #(REG_DRIVE_NS / 2.0);
+    if (reg_ack) acks_counted++;
+  end
+
   // One process drives the register port, so the handshake exists once in the bench. A transfer marked
   // keep_request leaves reg_req high when the next one is already queued (back-to-back).
   always begin : register_host
@@ -590,6 +612,8 @@ module cachalot_eir_tb;
       reg_addr = transfer.address;
       reg_wdata = transfer.write_data;
       reg_waiting = 1'b1;
+      transfer.raised_time = $realtime;
+      transfers_raised++;
       waited = 0;
       while (!transfer.acknowledged && !reg_abort) begin
         @(posedge reg_clk);
@@ -598,6 +622,8 @@ module cachalot_eir_tb;
         if (reg_ack && !reg_abort) begin
           transfer.acknowledged = 1'b1;
           transfer.read_data = reg_rdata;
+          transfer.ack_time = $realtime - REG_DRIVE_NS;
+          last_ack_time = transfer.ack_time;
         end else if (waited > REG_WAIT_LIMIT) begin
           report_error($sformatf("no reg_ack for %s of address %h", transfer.write ? "write" : "read",
                                  transfer.address));
@@ -611,6 +637,12 @@ module cachalot_eir_tb;
       if (!transfer.keep_request || !transfer.acknowledged || register_queue.size() == 0) begin
         reg_req = 1'b0;
         break;
+      end
+
+      // this transfer's fields held through the reg_ack cycle
+      if (transfer.next_after_ack) begin
+        @(posedge reg_clk);
+        #(REG_DRIVE_NS);
       end
     end
   end
@@ -997,11 +1029,7 @@ module cachalot_eir_tb;
   endfunction
 
   // RESETS
-  // The pin changes between the falling edge and the next rising edge (fractions 0.5 to 1.0 of a period after the
-  // rising edge), so edge a follows the assertion step and edge b the release step.
-  task automatic core_reset_pulse(int low_cycles, real assert_fraction = 0.7, real release_fraction = 0.8);
-    @(posedge clk);
-    #(period_ns * assert_fraction);
+  function automatic void assert_core_reset();
     model_before_reset = model.copy();
     for (int k = 0; k < PIPES; k++) begin
       foreach (history[k][i]) begin
@@ -1017,6 +1045,23 @@ module cachalot_eir_tb;
     engine_lo_known = 1'b0;
     engine_hi_known = 1'b0;
     engine_data_known = 1'b0;
+  endfunction
+
+  function automatic void release_core_reset();
+    reg_quiet_check = 1'b0;
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    reset_release_step = step;
+    first_answered_step = -1;
+    for (int k = 0; k < PIPES; k++) answered_since_release[k] = 1'b0;
+  endfunction
+
+  // The pin changes between the falling edge and the next rising edge (fractions 0.5 to 1.0 of a period after the
+  // rising edge), so edge a follows the assertion step and edge b the release step.
+  task automatic core_reset_pulse(int low_cycles, real assert_fraction = 0.7, real release_fraction = 0.8);
+    @(posedge clk);
+    #(period_ns * assert_fraction);
+    assert_core_reset();
     fork
       begin
         repeat (4) @(posedge reg_clk);
@@ -1025,13 +1070,17 @@ module cachalot_eir_tb;
     join_none
     wait_cycles(low_cycles);
     #(period_ns * release_fraction);
-    reg_quiet_check = 1'b0;
-    rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    reset_release_step = step;
-    first_answered_step = -1;
-    for (int k = 0; k < PIPES; k++) answered_since_release[k] = 1'b0;
+    release_core_reset();
   endtask
+
+  // Edge a is the first clk edge that samples rst_n low. The bench drives rst_n off the clk edges.
+  always begin : reset_edges
+    @(posedge clk);
+    edges_after_assert++;
+    if (!rst_n && rst_n_sampled) edges_after_assert = 0;
+    if (edges_after_assert == 3) reset_wipe_time = $realtime;
+    rst_n_sampled = rst_n;
+  end
 
   task automatic start_run();
     rst_n = 1'b0;
@@ -1552,6 +1601,20 @@ module cachalot_eir_tb;
     walk_past_blocked(1);
   endtask
 
+  // ENG_CMD in a state that refuses commands: ops 0, 6 and 7 do nothing, ops 1 to 5 set ERROR[1]
+  task automatic check_command_refusals(int pipe, string state);
+    int ops [3] = '{0, 6, 7};
+    reg_expect(REG_ERROR, 32'd0, $sformatf("ERROR before the commands %s", state));
+    foreach (ops[i]) reg_write_word(REG_ENG_CMD, {21'd0, 3'(pipe), 5'd0, 3'(ops[i])});
+    reg_expect(REG_ERROR, 32'd0, $sformatf("ERROR after ops 0, 6 and 7 %s", state));
+    for (int op = ENGINE_INSERT; op <= ENGINE_CLEAR; op++) begin
+      reg_write_word(REG_ENG_CMD, {21'd0, 3'(pipe), 5'd0, 3'(op)});
+      reg_expect(REG_ERROR, 32'd2, $sformatf("ERROR after op %0d %s", op, state));
+      reg_write_word(REG_ERROR, 32'd2);
+    end
+    reg_expect(REG_ERROR, 32'd0, "ERROR cleared");
+  endtask
+
   // CLEAR
   task automatic test_clear();
     bit [33:0] keys [$];
@@ -1589,6 +1652,8 @@ module cachalot_eir_tb;
     reg_expect(REG_ERROR, 32'd6, "engine and BIST refused");
     reg_write_word(REG_ERROR, 32'd6);
     reg_expect(REG_ERROR, 32'd0, "ERROR cleared");
+    check_command_refusals(5, "while the engine is busy");
+    reg_expect(REG_ENG_STATUS, 32'd1, "busy after the refused commands", 32'h1);
     wait_engine_idle(status, 2000);
     if (status[7:4] != 4'(CODE_CLEARED)) report_error($sformatf("clear gave status %h", status));
     model.commit_clear(4);
@@ -1653,6 +1718,9 @@ module cachalot_eir_tb;
     reg_expect(REG_LOOKUP_EN, 32'h00, "enable write refused during BIST");
     reg_write_word(REG_BIST_CTRL, 32'd1);
     reg_expect(REG_ERROR, 32'd7, "enable, engine and second start refused during BIST");
+    reg_write_word(REG_ERROR, 32'd7);
+    check_command_refusals(6, "while BIST runs");
+    reg_expect(REG_BIST_STATUS, 32'd1, "BIST running after the refused commands", 32'h7);
     write_profile(6, 9, 14'd777, 14'h0999);
     check_profile(6, 9);
     reg_expect(REG_ENG_STATUS, 32'(CODE_DELETED << 4), "status unchanged by a refused command", 32'hF1);
@@ -1732,8 +1800,14 @@ module cachalot_eir_tb;
     wait_cycles(2 * FRAME);
 
     // an acknowledged write is not run again by a core reset
+    // A reset whose edge a+3 is within a reg_clk period of the reg_ack edge may run the write again, so the reset
+    // waits for the next reg_clk edge. Edge a+3 then comes more than 8 ns after the reg_ack edge.
     reg_write_word(REG_ENG_KEY_LO, 32'h1357_9BDF);
+    @(posedge reg_clk);
     core_reset_pulse(20);
+    if (reset_wipe_time - last_ack_time < REG_PERIOD_NS + 0.5) begin
+      report_error($sformatf("edge a+3 only %0.3f ns after the reg_ack edge", reset_wipe_time - last_ack_time));
+    end
     reg_expect(REG_ENG_KEY_LO, 32'd0, "ENG_KEY_LO after a core reset");
     wait_cycles(FRAME);
 
@@ -2094,6 +2168,309 @@ module cachalot_eir_tb;
     end
   endtask
 
+  // BRIDGE RESET
+  // A core reset (rst_n alone) is swept across the register handshake of single transfers and back-to-back pairs.
+  // A write whose reg_ack edge follows edge a+3 must be in effect after the reset, one acknowledged more than a
+  // reg_clk period before a+3 must be wiped, and either value is allowed between. A read acknowledged before a+3
+  // returns the value before the reset, one acknowledged after the register side has taken the reset notice (at
+  // most three reg_clk edges after a+3) the reset value.
+  localparam real ACK_SLACK_NS = 0.3;            // clock-to-output and synchronizer setup at either bound
+  localparam real NOTICE_NS = 3.0 * REG_PERIOD_NS;
+  localparam real SWEEP_STEP_NS = 0.31;
+  localparam real SWEEP_BEFORE_NS = 3.1;         // first assertion before reg_req rises
+  localparam real SWEEP_AFTER_NS = 4.0;          // last assertion after the last reg_ack
+  localparam int SWEEP_LIMIT = 400;
+
+  localparam int SHAPE_WRITE = 0;                // ENG_KEY_LO
+  localparam int SHAPE_READ_ID = 1;
+  localparam int SHAPE_WRITE_WRITE = 2;          // ENG_KEY_LO twice
+  localparam int SHAPE_READ_WRITE = 3;           // ENG_DATA read, then written
+  localparam int SHAPE_WRITE_READ_ID = 4;        // ENG_KEY_LO, then ID
+  localparam int SHAPE_READ_READ_ID = 5;         // ENG_DATA, then ID
+
+  localparam int WRITE_KEPT = 0;
+  localparam int WRITE_WIPED = 1;
+  localparam int WRITE_EITHER = 2;
+
+  int bridge_trials;
+  int bridge_wiped_writes;
+  int bridge_kept_writes;
+  int bridge_earlier_writes;
+  int bridge_other_writes;
+  int bridge_wrong_reads;
+  int bridge_extra_acks;
+  int bridge_missing_acks;
+  int bridge_outcomes [3];
+  int bridge_lengths [4] = '{2, 5, 9, 16};
+
+  // also printed when the error limit ends the run
+  function automatic void report_bridge_counts();
+    $display("bridge_reset: %0d trials, %0d wiped writes, %0d writes kept through the reset, %0d earlier writes in %s",
+             bridge_trials, bridge_wiped_writes, bridge_kept_writes, bridge_earlier_writes,
+             $sformatf("effect, %0d other values", bridge_other_writes));
+    $display("bridge_reset: %0d wrong reads, %0d extra and %0d missing reg_ack", bridge_wrong_reads,
+             bridge_extra_acks, bridge_missing_acks);
+  endfunction
+
+  function automatic string shape_name(int shape);
+    case (shape)
+      SHAPE_WRITE: return "write";
+      SHAPE_READ_ID: return "read ID";
+      SHAPE_WRITE_WRITE: return "write, write";
+      SHAPE_READ_WRITE: return "read, write";
+      SHAPE_WRITE_READ_ID: return "write, read ID";
+      default: return "read, read ID";
+    endcase
+  endfunction
+
+  function automatic int write_outcome(realtime ack_time, realtime wipe_time);
+    if (ack_time > wipe_time + ACK_SLACK_NS) return WRITE_KEPT;
+    if (ack_time < wipe_time - REG_PERIOD_NS - ACK_SLACK_NS) return WRITE_WIPED;
+    return WRITE_EITHER;
+  endfunction
+
+  // keeps the reset pin at least 40 ps away from a rising clk edge
+  function automatic realtime off_clock_edge(realtime moment);
+    longint moment_ps;
+    longint phase;
+    moment_ps = longint'(moment * 1000.0);
+    phase = (moment_ps - longint'(period_ps - period_ps / 2)) % longint'(period_ps);
+    if (phase < 40 || phase > period_ps - 40) moment_ps += 80;
+    return realtime'(moment_ps) / 1000.0;
+  endfunction
+
+  function automatic logic [31:0] nonzero_word(logic [31:0] mask);
+    logic [31:0] value;
+    do value = random_next() & mask; while (value == 0);
+    return value;
+  endfunction
+
+  function automatic register_transfer make_transfer(bit write, logic [15:0] address, logic [31:0] data, bit keep);
+    register_transfer transfer;
+    transfer = new(write, address, data, keep);
+    return transfer;
+  endfunction
+
+  // One trial. The first transfer is raised at a known time and the reset follows it by offset_ns, which may be
+  // negative. Returns the times of the last reg_ack and of the assertion.
+  task automatic bridge_trial(input int shape, input real offset_ns, input int low_cycles, output realtime last_ack,
+                              output realtime assert_time);
+    register_transfer trial [$];
+    logic [31:0] known;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] allowed [$];
+    logic [15:0] written [$];
+    realtime raise_time;
+    realtime wipe_time;
+    int acks_before;
+    int raised_before;
+    int outcome;
+    bit closed;
+    bit found;
+    bit earlier;
+    string where;
+
+    // ENG_DATA holds a known value for the reads
+    known = nonzero_word(32'h3FFF_FFFF);
+    if (shape == SHAPE_READ_WRITE || shape == SHAPE_READ_READ_ID) reg_write_word(REG_ENG_DATA, known);
+    first_value = nonzero_word('1);
+    do second_value = nonzero_word(32'h3FFF_FFFF); while (second_value == known || second_value == first_value);
+
+    case (shape)
+      SHAPE_WRITE: trial.push_back(make_transfer(1'b1, REG_ENG_KEY_LO, first_value, 1'b0));
+      SHAPE_READ_ID: trial.push_back(make_transfer(1'b0, REG_ID, '0, 1'b0));
+      SHAPE_WRITE_WRITE: begin
+        trial.push_back(make_transfer(1'b1, REG_ENG_KEY_LO, first_value, 1'b1));
+        trial.push_back(make_transfer(1'b1, REG_ENG_KEY_LO, second_value, 1'b0));
+      end
+      SHAPE_READ_WRITE: begin
+        trial.push_back(make_transfer(1'b0, REG_ENG_DATA, '0, 1'b1));
+        trial.push_back(make_transfer(1'b1, REG_ENG_DATA, second_value, 1'b0));
+      end
+      SHAPE_WRITE_READ_ID: begin
+        trial.push_back(make_transfer(1'b1, REG_ENG_KEY_LO, first_value, 1'b1));
+        trial.push_back(make_transfer(1'b0, REG_ID, '0, 1'b0));
+      end
+      default: begin
+        trial.push_back(make_transfer(1'b0, REG_ENG_DATA, '0, 1'b1));
+        trial.push_back(make_transfer(1'b0, REG_ID, '0, 1'b0));
+      end
+    endcase
+    trial[0].next_after_ack = 1'b1;
+
+    // the host raises reg_req one drive delay after the second reg_clk edge from here
+    @(posedge reg_clk);
+    raise_time = $realtime + 2.0 * REG_PERIOD_NS + REG_DRIVE_NS;
+    assert_time = off_clock_edge(raise_time + offset_ns);
+    acks_before = acks_counted;
+    raised_before = transfers_raised;
+    reset_wipe_time = -1.0;
+    fork
+      begin
+        #(assert_time - $realtime);
+        assert_core_reset();
+        #(real'(low_cycles) * period_ns);
+        release_core_reset();
+      end
+      begin
+        #(REG_PERIOD_NS + REG_DRIVE_NS + 0.2);
+        foreach (trial[i]) register_queue.push_back(trial[i]);
+        while (!trial[trial.size() - 1].done) @(register_done);
+      end
+    join
+    while (reset_wipe_time < 0.0) @(posedge clk);
+    wipe_time = reset_wipe_time;
+    last_ack = trial[trial.size() - 1].ack_time;
+    bridge_trials++;
+
+    where = $sformatf("%s, reset at %0.3f ns (offset %0.2f ns, %0d cycles), a+3 at %0.3f ns, reg_req at %0.3f ns",
+                      shape_name(shape), assert_time, assert_time - raise_time, low_cycles, wipe_time,
+                      trial[0].raised_time);
+    foreach (trial[i]) begin
+      where = {where, $sformatf(", %s %h acknowledged at %0.3f ns", trial[i].write ? "write" : "read",
+                                trial[i].address, trial[i].ack_time)};
+    end
+    if (trial[0].raised_time != raise_time) report_error($sformatf("trial raised off its time: %s", where));
+
+    // read data
+    foreach (trial[i]) begin
+      if (trial[i].write) continue;
+      data = trial[i].read_data;
+      if (trial[i].address == REG_ID) begin
+        if (data != ID_VALUE) begin
+          bridge_wrong_reads++;
+          report_error($sformatf("ID read %h across a core reset: %s", data, where));
+        end
+      end else begin
+        if (trial[i].ack_time < wipe_time - ACK_SLACK_NS) found = data == known;
+        else if (trial[i].ack_time > wipe_time + NOTICE_NS + ACK_SLACK_NS) found = data == 0;
+        else found = data == known || data == 0;
+        if (!found) begin
+          bridge_wrong_reads++;
+          report_error($sformatf("ENG_DATA read %h, written %h before the trial: %s", data, known, where));
+        end
+      end
+    end
+
+    // written registers read back after the reset
+    foreach (trial[i]) begin
+      if (trial[i].write && !(trial[i].address inside {written})) written.push_back(trial[i].address);
+    end
+    foreach (written[j]) begin
+      mask = written[j] == REG_ENG_DATA ? 32'h3FFF_FFFF : 32'hFFFF_FFFF;
+      allowed.delete();
+      closed = 1'b0;
+      for (int i = trial.size() - 1; i >= 0 && !closed; i--) begin
+        if (!trial[i].write || trial[i].address != written[j]) continue;
+        outcome = write_outcome(trial[i].ack_time, wipe_time);
+        bridge_outcomes[outcome]++;
+        if (outcome == WRITE_WIPED) begin
+          allowed.push_back('0);
+          closed = 1'b1;
+        end else begin
+          allowed.push_back(trial[i].write_data & mask);
+          closed = outcome == WRITE_KEPT;
+        end
+      end
+      if (!closed) allowed.push_back('0);
+      reg_read_word(written[j], data);
+      earlier = 1'b0;
+      foreach (trial[i]) begin
+        if (trial[i].write && trial[i].address == written[j] && (trial[i].write_data & mask) == data) earlier = 1'b1;
+      end
+      if (!(data inside {allowed})) begin
+        if (data == 0) begin
+          bridge_wiped_writes++;
+          report_error($sformatf("write to %h wiped (reads 0, expected %p): %s", written[j], allowed, where));
+        end else if (allowed.size() == 1 && allowed[0] == 0) begin
+          bridge_kept_writes++;
+          report_error($sformatf("write to %h survived the reset (reads %h): %s", written[j], data, where));
+        end else if (earlier) begin
+          bridge_earlier_writes++;
+          report_error($sformatf("register %h holds the earlier write %h after the later one, expected %p: %s",
+                                 written[j], data, allowed, where));
+        end else begin
+          bridge_other_writes++;
+          report_error($sformatf("register %h reads %h, expected %p: %s", written[j], data, allowed, where));
+        end
+      end
+    end
+
+    // one reg_ack per transfer
+    repeat (2) @(posedge reg_clk);
+    #(REG_DRIVE_NS);
+    if (acks_counted - acks_before != transfers_raised - raised_before) begin
+      if (acks_counted - acks_before > transfers_raised - raised_before) bridge_extra_acks++;
+      else bridge_missing_acks++;
+      report_error($sformatf("%0d reg_ack cycles for %0d transfers: %s", acks_counted - acks_before,
+                             transfers_raised - raised_before, where));
+    end
+  endtask
+
+  // Each sweep alternates between two shapes and goes through the reset lengths, one step at a time.
+  task automatic bridge_sweep(int first_shape, int second_shape);
+    realtime last_ack;
+    realtime assert_time;
+    real offset;
+    int shape;
+    int done_shapes;
+    int index;
+    index = 0;
+    done_shapes = 0;
+    offset = -SWEEP_BEFORE_NS;
+    while (done_shapes < 2) begin
+      shape = index % 2 == 0 ? first_shape : second_shape;
+      bridge_trial(shape, offset, bridge_lengths[(index / 2) % 4], last_ack, assert_time);
+      if (assert_time > last_ack + SWEEP_AFTER_NS) done_shapes++;
+      else done_shapes = 0;
+      offset += SWEEP_STEP_NS;
+      index++;
+      if (index > SWEEP_LIMIT) begin
+        report_error($sformatf("sweep of %s and %s never passed the last reg_ack", shape_name(first_shape),
+                               shape_name(second_shape)));
+        break;
+      end
+    end
+    $display("bridge_reset: %s and %s, %0d trials, offsets %0.2f to %0.2f ns", shape_name(first_shape),
+             shape_name(second_shape), index, -SWEEP_BEFORE_NS, offset - SWEEP_STEP_NS);
+  endtask
+
+  task automatic test_bridge_reset();
+    int acks_before;
+    int raised_before;
+
+    start_run();
+    bridge_trials = 0;
+    bridge_wiped_writes = 0;
+    bridge_kept_writes = 0;
+    bridge_earlier_writes = 0;
+    bridge_other_writes = 0;
+    bridge_wrong_reads = 0;
+    bridge_extra_acks = 0;
+    bridge_missing_acks = 0;
+    bridge_outcomes = '{0, 0, 0};
+
+    bridge_sweep(SHAPE_WRITE, SHAPE_READ_ID);
+    bridge_sweep(SHAPE_WRITE_WRITE, SHAPE_READ_WRITE);
+    bridge_sweep(SHAPE_WRITE_READ_ID, SHAPE_READ_READ_ID);
+
+    // no late reg_ack after the last trial
+    acks_before = acks_counted;
+    raised_before = transfers_raised;
+    repeat (20) @(posedge reg_clk);
+    if (acks_counted != acks_before || transfers_raised != raised_before) begin
+      report_error($sformatf("%0d reg_ack cycles after the last trial", acks_counted - acks_before));
+    end
+    $display("bridge_reset: writes judged by the window, %0d to keep, %0d to wipe, %0d either",
+             bridge_outcomes[WRITE_KEPT], bridge_outcomes[WRITE_WIPED], bridge_outcomes[WRITE_EITHER]);
+    if (bridge_outcomes[WRITE_KEPT] == 0 || bridge_outcomes[WRITE_WIPED] == 0) begin
+      report_error("the sweep never reached both sides of the write window");
+    end
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
@@ -2109,6 +2486,8 @@ module cachalot_eir_tb;
     model = new(PROFILE_DEPTH);
     model_before_reset = null;
     error_count = 0;
+    error_limit = ERROR_LIMIT;
+    void'($value$plusargs("error_limit=%d", error_limit));
     step = 0;
     checking = 1'b0;
     finished = 1'b0;
@@ -2119,12 +2498,18 @@ module cachalot_eir_tb;
     first_answered_step = -1;
     core_in_reset = 1'b1;
     reset_assert_step = 0;
+    rst_n_sampled = 1'b1;
+    edges_after_assert = 0;
+    reset_wipe_time = -1.0;
     driver_stop = 1'b0;
     driver_done = 1'b0;
     reg_waiting = 1'b0;
     reg_abort = 1'b0;
     reg_ack_before = 1'b0;
     reg_quiet_check = 1'b0;
+    transfers_raised = 0;
+    acks_counted = 0;
+    last_ack_time = 0.0;
     engine_lo_known = 1'b0;
     engine_hi_known = 1'b0;
     engine_data_known = 1'b0;
@@ -2169,6 +2554,7 @@ module cachalot_eir_tb;
       "reg_reset": test_reg_reset();
       "shift": test_shift();
       "regs": test_regs();
+      "bridge_reset": test_bridge_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(LATENCY + 4);
