@@ -280,17 +280,17 @@ shifted through in run 29, the same as in the release run.
      - true
    * - 32
      - ``scan_clk0`` at both ends
-     - 2,353
+     - 2,358
      - 8
-     - inverted
+     - true
    * - 33
      - ``scan_clk0`` at both ends
-     - 2,352
+     - 2,356
      - 8
      - true
 
 The scan flops (SDFHx1) have only an inverting output, so a chain of odd length delivers its ``scan_in`` data
-inverted at ``scan_out``. The test patterns must expect this on chains 4k and 32.
+inverted at ``scan_out``. The test patterns must expect this on chains 4k.
 
 - Each top chain leaves the register port's clock for pairs 0, 1, 2 and 3 in turn and comes back the same way, with a
   lockup latch at each of the eight changes of clock (16 in all).
