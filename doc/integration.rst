@@ -256,8 +256,9 @@ Scan and memory test
 
 The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 4k to 4k+3 are partition k's chains
 0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
-follow are in *Cachalot-EIR specification*, section Test. The chain lengths are those that the project's scan check
-shifted through in run 29, the same as in the release run.
+follow are in *Cachalot-EIR specification*, section Test. The partitions' chain lengths are those that the project's scan
+check shifted through in run 29. The top's two chains are as run 31's scan stitching wrote them for the current RTL,
+and the scan check has not yet shifted them.
 
 .. list-table::
    :header-rows: 1

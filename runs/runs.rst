@@ -612,3 +612,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0 (DRC and router rules), 0 open nets
      - 30,556
      - 4,685.9
+   * - Top register bridge 1, run 31, partition (empty build folder)
+     - whole sign-off, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +7.4 (func FF), +5.4 (shift FF)
+     - 0
+     - 0
+     - 25,855
+     - 3,813.9
+   * - Top register bridge 1, run 31, top with the bridge mend (empty build folder)
+     - global routing; detailed routing running when the run was stopped
+     - -5.5 (global route)
+     - see the record
+     - -4.3 (global route)
+     - 0
+     - not finished
+     - 29,367 (after the tree)
+     - 4,555.2 (after the tree)

@@ -9,7 +9,15 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The design is **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
+The current RTL is **not signed off at the top**. Commit 312bdf2 changed two modules of the top after the
+sign-off below: the register bridge now keeps a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6
+and 7 are no longer refused while the engine is busy. The partition does not contain either module. Its sign-off
+passed again with the current testbench at commit 685733a, with run 30's figures. The top was rebuilt from an empty
+build folder in run 31 (record "Top register bridge 1"), which was stopped in detailed routing, so the top has no
+sign-off, flat timing, scan, BIST or reset check with the current RTL. The table below gives the layout at commit
+cc4eb90, with the RTL before that change, except where it names run 31.
+
+That layout was **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
 clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
 machine). It rebuilt both levels from the RTL to GDS, ECO stages included, and gave SIGNOFF PASS for the partition
 and for the top; the power and IR runs with the shift workload passed at both levels, and every own check passed,
@@ -62,7 +70,7 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.27% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 29, both levels |
 | power | | 306.1 mW full-rate and 100.6 mW shift at TT (estimate) | run 29 |
 | DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 29 |
-| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check | release run |
+| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check. With the current RTL the top's chains are 2,358 and 2,356 (0.08%), not yet shifted | release run; run 31's placement |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
 | floorplan rules | channels at most 12 um and the other rules | 60 rules pass at the top, channels 11.93 um | release run, own floorplan check |
@@ -73,14 +81,15 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | run 29, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 29, sign-off mutant check |
 
-Nothing is open. The project keeps its open items in `signoff/pending`, one row each, and the file is removed
-while the list is empty.
+The top's sign-off with the current RTL is open, because run 31 did not reach it. No sign-off of that RTL has
+failed, so `signoff/pending` has no row for it. The project keeps its open items in `signoff/pending`, one row
+each, and the file is removed while the list is empty.
 
 Margins are thin in three places. Flat timing reads +0.3 ps of functional setup at SS on a path from the band into
 `u_partition_2`'s maintenance port, where the partition's views, which time each input pin at an ideal slew, read
 more. Hold at FF is +3.3 ps in the functional mode and +1.3 ps in shift, on a scan path in the band.
 
-Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 2) is equivalent at the
+Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 3 in the draw of the current RTL, 2 in run 29's) is equivalent at the
 ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sets data bit 43 of a command that
 moves from entry 3 to entry 2 of partition 0's maintenance queue (the netlist that the mutant check writes forces
 the bit on that move only). An instrumented scratch build of the bench found that only the insertion engine's clear
@@ -115,10 +124,12 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   release 2").
 - Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30), then `make handoff`.
 
-The RTL was frozen at commit f8a0993. One change followed, with a report as its reason: commit 663ddc9 gives the
-issuer's holding registers registered load enables, one copy per 32-bit slice, because run 13 missed setup by 135 ps
-on the single enable that spanned the band (record "Top closure 1"). The bench, coverage and mutants passed after it.
-A clone of main carries no tags, so both commits are named by hash.
+The RTL was frozen at commit f8a0993. Two changes followed, each with a failing case as its reason. Commit 312bdf2
+mends the register bridge across a core reset and the `ENG_CMD` refusal, with the bench's `bridge_reset` run and
+the refusal checks of commit 685733a failing on the RTL before it (record "Top register bridge 1"). Before that,
+commit 663ddc9 gave the issuer's holding registers registered load enables, one copy per 32-bit slice, because run
+13 missed setup by 135 ps on the single enable that spanned the band (record "Top closure 1"). The bench, coverage
+and mutants passed after each change. A clone of main carries no tags, so the commits are named by hash.
 
 ## Tools
 
