@@ -149,7 +149,8 @@ them stopping on a view with one value raised by 1 ps), and `signoff run --early
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
 (`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of
 commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
-commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run.
+commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, and one of commit e80b413 in 35 min 24 s at
+the lowest priority beside a twelve-thread detailed routing run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
