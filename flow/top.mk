@@ -77,13 +77,21 @@ top-cts-run:
 # ROUTING
 # Detailed routing takes twelve threads. The count is fixed, because the router's result depends on it.
 TOP_ROUTE_CORES = 12
+# Detailed routing stops at iteration 24, as the ECO's routing does. In run 32 the router was down to seven markers
+# at iteration 21, on M2 and M3 beside the VDD and VSS via stacks of the M5 straps at x = 433.6 and 563.0 um. It
+# held six from iteration 32 to 52, and its stubborn-tile iteration 53 was still running after 37 minutes. The ECO's
+# routing rounds route that region again, and its cleaning stage moves the cells at the markers that are left
+# (eco_clean.tcl).
+TOP_ROUTE_END_ITERATION = 24
 
 top-route: top-cts
 	$(TOP_STAMP) $(TOP_BUILD)/grt.stamp -o $(TOP_RESULTS)/5_1_grt.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/cts.stamp \
 	  flow/cachalot_eir/global_route.tcl flow/cachalot_eir/global_route_final.tcl -- \
 	  $(TOP_ORFS) do-5_1_grt
-	$(TOP_STAMP) $(TOP_BUILD)/route.stamp -o $(TOP_RESULTS)/5_route.odb -s '$(TOP_ORFS)' $(TOP_BUILD)/grt.stamp -- \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_STAMP) $(TOP_BUILD)/route.stamp -o $(TOP_RESULTS)/5_route.odb -s '$(TOP_ORFS)' \
+	  -s 'end iteration $(TOP_ROUTE_END_ITERATION)' $(TOP_BUILD)/grt.stamp -- \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE, GDS AND NETLIST
 top-final: top-route
