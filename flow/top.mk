@@ -77,9 +77,9 @@ top-cts-run:
 # ROUTING
 # Detailed routing takes twelve threads. The count is fixed, because the router's result depends on it.
 TOP_ROUTE_CORES = 12
-# Detailed routing stops at iteration 24, as the ECO's routing does. In run 32 the router was down to seven markers
-# at iteration 21, on M2 and M3 beside the VDD and VSS via stacks of the M5 straps at x = 433.6 and 563.0 um. It
-# held six from iteration 32 to 52, and its stubborn-tile iteration 53 was still running after 37 minutes. The ECO's
+# Detailed routing stops at iteration 24, as the ECO's routing does. In run 32 the router was down to seven markers at
+# iteration 21, on M2 and M3 beside the VDD and VSS via stacks of the M5 straps at x = 433.6 and 563.0 um. It held six
+# from iteration 32 to 52, and its stubborn-tile iteration 53 was still running after about 40 minutes. The ECO's
 # routing rounds route that region again, and its cleaning stage moves the cells at the markers that are left
 # (eco_clean.tcl).
 TOP_ROUTE_END_ITERATION = 24
