@@ -42,9 +42,9 @@ The top's router took violations from 19,347 after iteration 0 to 356 after iter
 after iteration 21. From there it held seven, then six from iteration 32 on. Its report of iteration 30 places them
 on M2 and M3 beside the power via stacks of the M5 straps at x = 563.0 um (spacing to VSS, end-of-line rules of
 ``u_insert_engine/words[246]`` and nets of ``u_maint_bus``) and at x = 433.6 um (spacing to VDD). Of the 631 markers
-after iteration 5, 428 lay in the band between x = 550 and 600 um and 165 between x = 400 and 450 um. The stubborn-
-tile iterations took 1 to 6 minutes each up to iteration 46, and iteration 53 was still running after about 40
-minutes, with 11 iterations left of the router's default 64.
+after iteration 5, 428 lay in the band between x = 550 and 600 um and 165 between x = 400 and 450 um. The
+stubborn-tile iterations took 1 to 6 minutes each up to iteration 46, and iteration 53 was still running after about
+40 minutes, with 11 iterations left of the router's default 64.
 
 The same region held the ECO's last markers in an earlier trial (``eco_clean.tcl``), where the repair stage's
 routing stops at iteration 24 and the cleaning stage moves the cells at the markers and routes their nets again.
