@@ -61,16 +61,41 @@ partition and of the top's stages up to global routing were current, so it start
 ======================================= ======== ==========================================================
 stage                                   finished result
 ======================================= ======== ==========================================================
-top detailed routing                    RUN33_DRT
+top detailed routing                    05:08    iterations 0 to 23 as in run 32, 7 markers left, 65 minutes
+top final report and GDS                05:17    -52.7 ps setup at SS, -8.1 ps func and -24.0 ps shift hold
+                                                 at FF
+top ECO, balance stage                  05:17    26 cells and 3 nets changed
+top ECO, shift repair                   05:19    195 cells changed
+top ECO, repair stage                   running
 ======================================= ======== ==========================================================
+
+The router's violation counts repeated run 32's at every iteration up to 23, so the stop at iteration 24 changed
+nothing before it. The seven markers that it left are the ones above: four on M2 at ``u_insert_engine/words[246]``
+(x = 561.6 um) and three M3 spacings to VSS at x = 563.0 and 433.4 um.
+
+The top's own timing reports on the routed database before the ECO give, at SS unless a corner is named:
+
+::
+
+    final:  cells 30295 (SLVT 20.3%), cell area 4684.7 um2, 15 slew violations at SS
+            setup WNS -52.7 ps, TNS -1141.4 ps
+            hold WNS 31.8 ps (SS), -8.1 ps (FF, TNS -31.7 ps), shift hold -24.0 ps (FF, TNS -53.7 ps)
+            partition clock pins within 21.7 ps at SS
+
+In run 30 the routed database before the ECO read -30.1 ps of setup and +0.4 ps of hold. The worst setup paths
+start at ``u_insert_engine/match_valid`` and end at the engine's ``src_cmd`` and ``homeless`` registers, through
+14 buffers. The ECO's repair stage is the step that mends such paths, and its result was not known when this record
+was written.
 
 Not done
 --------
 
-- The top with the current RTL has no ECO result, sign-off, flat timing, scan shift, BIST or four-state reset check
-  yet. The build folder holds the stages that finished, each with its stamp, so ``make signoff`` resumes after them
-  when the folder survives.
+- Run 33 was stopped in the ECO's repair stage. The top with the current RTL has no ECO result, sign-off, flat
+  timing, scan shift, BIST or four-state reset check yet. The build folder holds the stages that finished, each with
+  its stamp, so ``make signoff`` resumes at the ECO's repair stage when the folder survives. From an empty folder the
+  whole rebuild has not been timed with the current RTL.
 - Whether the repair stage's routing reports markers that were left by the flow's detailed routing in regions that
-  it does not route again was not checked before run 33. The sign-off's routing check judges the final database in
-  any case.
+  it does not route again was not checked. A probe that ran the router alone on run 33's routed database routed
+  every net again from its guides, so it could not answer this, and it was stopped. The sign-off's routing check
+  judges the final database in any case.
 - Why the band at x = 563 um is harder to route than in run 30 was not examined beyond the marker positions.

@@ -630,3 +630,30 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - not finished
      - 29,367 (after the tree)
      - 4,555.2 (after the tree)
+   * - Top register bridge 2, run 32, partition (empty build folder)
+     - whole sign-off, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +7.4 (func FF), +5.4 (shift FF)
+     - 0
+     - 0
+     - 25,855
+     - 3,813.9
+   * - Top register bridge 2, run 32, top (empty build folder)
+     - detailed routing, stopped at iteration 53 with six markers
+     - -5.5 (global route)
+     - see the record
+     - -4.3 (global route)
+     - 0
+     - 6 router markers
+     - 29,367 (after the tree)
+     - 4,555.2 (after the tree)
+   * - Top register bridge 2, run 33, top, routing stopped at iteration 24
+     - ECO repair stage running when the run was stopped
+     - -52.7 (before the ECO)
+     - -1,141.4
+     - -8.1 (func FF), -24.0 (shift FF)
+     - 0
+     - 7 router markers before the ECO
+     - 30,295
+     - 4,684.7

@@ -9,13 +9,17 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The current RTL is **not signed off at the top**. Commit 312bdf2 changed two modules of the top after the
-sign-off below: the register bridge now keeps a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6
-and 7 are no longer refused while the engine is busy. The partition does not contain either module. Its sign-off
-passed again with the current testbench at commit 685733a, with run 30's figures. The top was rebuilt from an empty
-build folder in run 31 (record "Top register bridge 1"), which was stopped in detailed routing, so the top has no
-sign-off, flat timing, scan, BIST or reset check with the current RTL. The table below gives the layout at commit
-cc4eb90, with the RTL before that change, except where it names run 31.
+The current RTL is **not signed off at the top**. Commit 312bdf2 changed two modules of the top after the sign-off
+below: the register bridge now keeps a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6 and 7 are
+no longer refused while the engine is busy. The partition does not contain either module. Its sign-off passed again
+with the current testbench at commits 685733a (run 31) and 239d744 (run 32), with run 30's figures. The top's
+rebuild for the new RTL has not finished (record "Top register bridge 2"): run 32 started from an empty build
+folder, and its detailed routing held six markers beside two via stacks of the power straps without converging.
+Commit fc08ec4 stops that routing at iteration 24 and leaves the markers to the ECO stages, and run 33 continues
+from there. Its routed database read -52.7 ps of setup at SS before the ECO (-30.1 ps in run 30), and the run was
+stopped in the ECO's repair stage. So the top has no sign-off, flat timing, scan, BIST or reset check with the
+current RTL. The table below gives the layout at commit cc4eb90, with the RTL before that change, except where it
+names run 31.
 
 That layout was **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
 clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
@@ -81,7 +85,7 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | run 29, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 29, sign-off mutant check |
 
-The top's sign-off with the current RTL is open, because run 31 did not reach it. No sign-off of that RTL has
+The top's sign-off with the current RTL is open, because runs 31 to 33 did not reach it. No sign-off of that RTL has
 failed, so `signoff/pending` has no row for it. The project keeps its open items in `signoff/pending`, one row
 each, and the file is removed while the list is empty.
 
@@ -122,7 +126,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the figures of the table (record
   "Top closure 10"). On run 30's databases it built and checked them again at commit 8aadab2 (record "Top
   release 2").
-- Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30), then `make handoff`.
+- Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30, with the RTL of commit cc4eb90),
+  then `make handoff`.
 
 The RTL was frozen at commit f8a0993. Two changes followed, each with a failing case as its reason. Commit 312bdf2
 mends the register bridge across a core reset and the `ENG_CMD` refusal, with the bench's `bridge_reset` run and
@@ -149,8 +154,9 @@ them stopping on a view with one value raised by 1 ps), and `signoff run --early
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
 (`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of
 commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
-commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, and one of commit e80b413 in 35 min 24 s at
-the lowest priority beside a twelve-thread detailed routing run.
+commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, one of commit e80b413 in 35 min 24 s at the
+lowest priority beside a twelve-thread detailed routing run, and one of commit 239d744 in 15 min 41 s at the lowest
+priority beside the partition's four-thread stages of a `make signoff` run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
