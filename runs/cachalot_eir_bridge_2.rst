@@ -3,8 +3,8 @@ Top register bridge 2: the bridge's core-reset mend, runs 32 and 33 (not finishe
 
 The RTL of commit 312bdf2 (record "Top register bridge 1") is laid out again. Run 32 started from an empty build
 folder and was stopped in the top's detailed routing, which no longer converged. Run 33 continues from run 32's build
-folder with detailed routing stopped at iteration 24. Neither run reached the top's sign-off, so the current RTL is
-not signed off at the top.
+folder with detailed routing stopped at iteration 24, and ended with an error of the global router in the ECO's
+repair stage. Neither run reached the top's sign-off, so the current RTL is not signed off at the top.
 
 Run 32
 ------
@@ -66,7 +66,7 @@ top final report and GDS                05:17    -52.7 ps setup at SS, -8.1 ps f
                                                  at FF
 top ECO, balance stage                  05:17    26 cells and 3 nets changed
 top ECO, shift repair                   05:19    195 cells changed
-top ECO, repair stage                   running
+top ECO, repair stage                   05:48    failed in ``repair_timing -setup``: GRT-0703
 ======================================= ======== ==========================================================
 
 The router's violation counts repeated run 32's at every iteration up to 23, so the stop at iteration 24 changed
@@ -84,16 +84,26 @@ The top's own timing reports on the routed database before the ECO give, at SS u
 
 In run 30 the routed database before the ECO read -30.1 ps of setup and +0.4 ps of hold. The worst setup paths
 start at ``u_insert_engine/match_valid`` and end at the engine's ``src_cmd`` and ``homeless`` registers, through
-14 buffers. The ECO's repair stage is the step that mends such paths, and its result was not known when this record
-was written.
+14 buffers. The ECO's repair stage is the step that mends such paths.
+
+The repair stage stopped with an error of the global router in its first setup repair (``eco.tcl``, the
+``repair_timing -setup`` call, at 05:48). It had found 169 endpoints with setup misses, worst -52.688 ps and total
+-1,196.1 ps, and printed only its starting row before the error::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The same stage ran through on run 30's routed database. The error names no net, and which net and which earlier
+change (the balance stage's 26 cells or the shift repair's 195) left a pin without a global route segment was not
+examined.
 
 Not done
 --------
 
-- Run 33 was stopped in the ECO's repair stage. The top with the current RTL has no ECO result, sign-off, flat
-  timing, scan shift, BIST or four-state reset check yet. The build folder holds the stages that finished, each with
-  its stamp, so ``make signoff`` resumes at the ECO's repair stage when the folder survives. From an empty folder the
-  whole rebuild has not been timed with the current RTL.
+- Run 33 ended in the ECO's repair stage with GRT-0703, whose cause is open. The top with the current RTL has no
+  ECO result, sign-off, flat timing, scan shift, BIST or four-state reset check yet. The build folder holds the
+  stages that finished, each with its stamp, so ``make signoff`` starts again at the ECO's repair stage when the
+  folder survives, and meets the same error unless the stage changes. From an empty folder the whole rebuild has not
+  been timed with the current RTL.
 - Whether the repair stage's routing reports markers that were left by the flow's detailed routing in regions that
   it does not route again was not checked. A probe that ran the router alone on run 33's routed database routed
   every net again from its guides, so it could not answer this, and it was stopped. The sign-off's routing check

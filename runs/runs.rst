@@ -649,7 +649,7 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 29,367 (after the tree)
      - 4,555.2 (after the tree)
    * - Top register bridge 2, run 33, top, routing stopped at iteration 24
-     - ECO repair stage running when the run was stopped
+     - ECO repair stage, failed with GRT-0703 in its first setup repair
      - -52.7 (before the ECO)
      - -1,141.4
      - -8.1 (func FF), -24.0 (shift FF)

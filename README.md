@@ -16,10 +16,10 @@ with the current testbench at commits 685733a (run 31) and 239d744 (run 32), wit
 rebuild for the new RTL has not finished (record "Top register bridge 2"): run 32 started from an empty build
 folder, and its detailed routing held six markers beside two via stacks of the power straps without converging.
 Commit fc08ec4 stops that routing at iteration 24 and leaves the markers to the ECO stages, and run 33 continues
-from there. Its routed database read -52.7 ps of setup at SS before the ECO (-30.1 ps in run 30), and the run was
-stopped in the ECO's repair stage. So the top has no sign-off, flat timing, scan, BIST or reset check with the
-current RTL. The table below gives the layout at commit cc4eb90, with the RTL before that change, except where it
-names run 31.
+from there. Its routed database read -52.7 ps of setup at SS before the ECO (-30.1 ps in run 30), and the ECO's
+repair stage then stopped on an error of the global router (GRT-0703) whose cause is open. So the top has no
+sign-off, flat timing, scan, BIST or reset check with the current RTL. The table below gives the layout at commit
+cc4eb90, with the RTL before that change, except where it names run 31.
 
 That layout was **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
 clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
