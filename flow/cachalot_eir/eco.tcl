@@ -73,7 +73,12 @@ global_route -start_incremental
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin 20 -cap_margin 10
 }
-repair_timing -setup -setup_margin 15 -repair_tns 100
+# Without buffer removal, as in the second round: the shift stage's hold buffers sit on functional paths too, and
+# removing one undoes that stage's repair. On run 33's database the first removal the repair chose was such a
+# buffer (hold10920), and incremental global routing stopped on it (GRT-0703, no segment of the loaded guides ends at
+# its pin). Without the move the same repair ended at +15.2 ps on the placement estimate, with 46 cells resized,
+# 12 buffers inserted and 13 pin swaps.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 8
 report_worst_slack -max
 report_worst_slack -min
