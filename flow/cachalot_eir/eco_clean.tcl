@@ -154,7 +154,12 @@ if {[dict size $moved]} {
   }
   utl::info FLW 946 "[dict size $moved] cells moved, [dict size $changed] nets routed again"
   global_connect
-  global_route -end_incremental
+  # The moved cells' 28 nets are routed again globally with congestion allowed, and the detailed router settles it.
+  # On run 34's repaired database the incremental router did not clear its overflow (8 tracks over GCell edges on
+  # M2, M3, M5 and M6 in a trial), took the non-default rule off a partition's clock trunk (GRT-0273) and was still
+  # routing after 40 minutes, when it was stopped. With 5 iterations and congestion allowed it returned in seconds.
+  # Sign-off's routing and DRC checks judge the result.
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
   set_thread_count $::env(ECO_ROUTE_CORES)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set out_report [file rootname $::env(ECO_OUT)]_drc.rpt
