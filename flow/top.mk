@@ -16,7 +16,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
 .PHONY: top-synth top-floorplan top-place top-timing top-check top-check-bad top-cts top-cts-run top-route top-final top-eco \
-  top-eco-repair top-eco-repair-run top-eco-run top-views top-picture
+  top-eco-repair top-eco-repair-run top-eco-clean top-eco-clean-run top-eco-run top-views \
+  top-picture
 
 # SYNTHESIS
 top-synth:
@@ -155,22 +156,30 @@ top-eco-repair-run:
 	  ECO_BALANCE_NETS=$(TOP_ECO_RESULTS)/6_0_eco_balance.nets ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
 	  ECO_SPLIT_LEAVES=$(TOP_ECO_SPLIT_LEAVES) ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN)
 
-# The swap stages and the grid have a stamp of their own, so that a change to them leaves the routed repair as it is.
-top-eco: top-eco-repair
-	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_clean.tcl extract.tcl eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl \
-	  pdn.tcl upper_grid.tcl global_route.tcl) -- $(MAKE) --no-print-directory top-eco-run
+# The cleaning stage and its extraction have a stamp of their own, and so have the swap stages and the grid, so that
+# a change to a later stage leaves the routed work before it as it is.
+top-eco-clean: top-eco-repair
+	$(TOP_STAMP) $(TOP_BUILD)/eco_clean.stamp -o $(TOP_ECO_RESULTS)/6_0_eco_clean.odb -o $(TOP_ECO_RESULTS)/6_0_eco_extract.spef \
+	  -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp $(addprefix flow/cachalot_eir/,eco_clean.tcl extract.tcl global_route.tcl) -- \
+	  $(MAKE) --no-print-directory top-eco-clean-run
+
+top-eco: top-eco-clean
+	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_clean.stamp \
+	  $(addprefix flow/cachalot_eir/,eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl pdn.tcl upper_grid.tcl final_rc.tcl) -- \
+	  $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
 
 # The cleaning stage moves the cells at the routing markers that the repair stage left and routes their nets again
 # (eco_clean.tcl). The result is extracted in a session that never writes it (extract.tcl says why).
-top-eco-run:
+top-eco-clean-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_CLEAN_REACH=1 \
 	  ECO_DRC_REPORTS="$(TOP_ECO_RESULTS)/6_0_eco_drc_1.rpt $(TOP_ECO_RESULTS)/6_0_eco_drc_2.rpt" ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
+
+top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
 	  ECO_VT_PIN_MARGIN=$(TOP_ECO_VT_PIN_MARGIN) \

@@ -31,37 +31,57 @@ if {[dict size $setup] == 0} {
 # SHIFT HOLD BY THRESHOLD VOLTAGE
 # The functional rounds come after the shift repair and take a few ps off its hold fixes: in run 24 they left 12
 # paths at up to -1.9 ps at FF, one register-port bit and 11 requests into partition 0, whose shift hold buffers the
-# setup repair had sized up to BUFx4 SL. Every combinational cell of the top on a shift hold path below the margin is
-# swapped to its R variant, provided that its functional setup slack stays above the floor. Flops are left alone,
-# since their own setup is not in that list. On run 24's database, R variants of the 12 last drivers alone gave
-# +0.01 ps.
+# setup repair had sized up to BUFx4 SL. On each shift hold path below the margin, the cell of the top with the most
+# functional setup slack is swapped to its R variant, provided that this slack is above the floor; flops count, since
+# the list holds a flop's setup at its data input too. A swap costs the other cells of that path the assumed setup
+# cost of one swap, so that swaps do not pile up on one path: in run 34, six cells of one request path, each with
+# 52.6 ps of functional setup, were all slowed and took the path's setup to -57.6 ps at SS (18 ps a swap). The
+# passes repeat while paths stay below the margin.
 source $::env(TOP_FLOW)/threshold_swap.tcl
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_HOLD_MARGIN)
 set floor $::env(ECO_SHIFT_VT_SETUP)
+set cost 20.0
 set swapped {}
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   set candidates {}
   set short 0
   foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
     incr short
+    set cells {}
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
       set inst [pin_instance $pin]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]} {
         continue
       }
       set name [$inst getName]
-      if {![dict exists $setup $name] || [dict get $setup $name] < $floor} {
+      if {$name ni $cells && [dict exists $setup $name]} {
+        lappend cells $name
+      }
+    }
+    set best ""
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {[dict exists $candidates $name] || [dict get $setup $name] < $floor} {
         continue
       }
       set slow [threshold_variant [$inst getMaster] R]
-      if {$slow ne "NULL"} {
-        dict set candidates $name [list [[$inst getMaster] getName] [$slow getName]]
+      if {$slow ne "NULL" && ($best eq "" || [dict get $setup $name] > [dict get $setup $best])} {
+        set best $name
+        set change [list [[$inst getMaster] getName] [$slow getName]]
       }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    dict set candidates $best $change
+    puts "slowed $best [join $change { }] (functional setup [dict get $setup $best] ps)"
+    foreach name $cells {
+      dict set setup $name [expr {[dict get $setup $name] - $cost}]
     }
   }
   utl::info FLW 986 "shift hold step, pass $pass: $short endpoints below $margin ps, [dict size $candidates] cells to slow"
@@ -72,7 +92,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lassign $change old new
     replace_cell $name $new
     lappend swapped [list $name $old $new]
-    puts "slowed $name $old $new (functional setup [dict get $setup $name] ps)"
   }
 }
 

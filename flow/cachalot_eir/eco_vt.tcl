@@ -208,14 +208,15 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 }
 
 # SETUP SLACK PER CELL
-# The shift-mode stage after this one slows cells for hold and reads here how much functional setup each cell has.
+# The shift-mode stage after this one slows cells for hold and reads here how much functional setup each cell has:
+# the worst slack at any of its pins, so that a flop's own setup at its data input counts too.
 set list [open $::env(ECO_SETUP_SLACK) w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   set worst {}
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
       set worst $slack
