@@ -20,8 +20,12 @@ report_worst_slack -min
 # FUNCTIONAL SETUP PER CELL
 set setup {}
 set list [open $::env(ECO_SETUP_SLACK)]
+# Each line is a database name and a slack. The names keep their escapes, as findInst and getName give them.
 foreach line [split [string trim [read $list]] "\n"] {
-  dict set setup {*}$line
+  if {![regexp {^(\S+) (\S+)$} $line -> name slack]} {
+    utl::error FLW 990 "shift hold step: line not read in $::env(ECO_SETUP_SLACK): $line"
+  }
+  dict set setup $name $slack
 }
 close $list
 if {[dict size $setup] == 0} {
@@ -33,10 +37,12 @@ if {[dict size $setup] == 0} {
 # paths at up to -1.9 ps at FF, one register-port bit and 11 requests into partition 0, whose shift hold buffers the
 # setup repair had sized up to BUFx4 SL. On each shift hold path below the margin, the cell of the top with the most
 # functional setup slack is swapped to its R variant, provided that this slack is above the floor; flops count, since
-# the list holds a flop's setup at its data input too. A swap costs the other cells of that path the assumed setup
-# cost of one swap, so that swaps do not pile up on one path: in run 34, six cells of one request path, each with
-# 52.6 ps of functional setup, were all slowed and took the path's setup to -57.6 ps at SS (18 ps a swap). The
-# passes repeat while paths stay below the margin.
+# the list holds a flop's setup at its data input too. The passes repeat while paths stay below the margin.
+# Swaps must not pile up on one functional path: in run 34, six cells of one request path, each with 52.6 ps of
+# functional setup, were all slowed and took the path's setup to -57.6 ps at SS (18 ps a swap). So a swap of a cell
+# with slack s leaves each other cell of that hold path at most s minus the cost of one swap. A functional path
+# through several slowed cells then keeps at least the floor less one swap's cost, since each later swap on it met
+# the floor after the earlier ones' cost, and a path through one slowed cell keeps its slack less that cost.
 source $::env(TOP_FLOW)/threshold_swap.tcl
 set block [ord::get_db_block]
 set margin $::env(ECO_SHIFT_HOLD_MARGIN)
@@ -80,8 +86,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     dict set candidates $best $change
     puts "slowed $best [join $change { }] (functional setup [dict get $setup $best] ps)"
+    set left [expr {[dict get $setup $best] - $cost}]
     foreach name $cells {
-      dict set setup $name [expr {[dict get $setup $name] - $cost}]
+      dict set setup $name [expr {min([dict get $setup $name], $left)}]
     }
   }
   utl::info FLW 986 "shift hold step, pass $pass: $short endpoints below $margin ps, [dict size $candidates] cells to slow"
