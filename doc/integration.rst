@@ -258,7 +258,7 @@ The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 
 0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
 follow are in *Cachalot-EIR specification*, section Test. The partitions' chain lengths are those that the project's scan
 check shifted through in run 29. The top's two chains are as run 31's scan stitching wrote them for the current RTL,
-and the scan check has not yet shifted them.
+and the scan check shifted every chain through on run 34's final netlists.
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,7 @@ top final report and GDS                05:17    -52.7 ps setup at SS, -8.1 ps f
                                                  at FF
 top ECO, balance stage                  05:17    26 cells and 3 nets changed
 top ECO, shift repair                   05:19    195 cells changed
-top ECO, repair stage                   05:48    failed in ``repair_timing -setup``: GRT-0703
+top ECO, repair stage                   05:20    failed in ``repair_timing -setup``: GRT-0703
 ======================================= ======== ==========================================================
 
 The router's violation counts repeated run 32's at every iteration up to 23, so the stop at iteration 24 changed
@@ -87,7 +87,7 @@ start at ``u_insert_engine/match_valid`` and end at the engine's ``src_cmd`` and
 14 buffers. The ECO's repair stage is the step that mends such paths.
 
 The repair stage stopped with an error of the global router in its first setup repair (``eco.tcl``, the
-``repair_timing -setup`` call, at 05:48). It had found 169 endpoints with setup misses, worst -52.688 ps and total
+``repair_timing -setup`` call, at 05:20). It had found 169 endpoints with setup misses, worst -52.688 ps and total
 -1,196.1 ps, and printed only its starting row before the error::
 
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.

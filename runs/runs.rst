@@ -657,3 +657,12 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 7 router markers before the ECO
      - 30,295
      - 4,684.7
+   * - Top register bridge 3, run 34, top, ECO stages with four mends, sign-off at e5304c9
+     - sign-off: SIGNOFF FAIL (one M1 minimum-area marker; record figures out of date)
+     - +8.9
+     - 0.0
+     - +7.8 (func FF), +0.8 (shift FF)
+     - 0
+     - 1 router and DRC marker
+     - 30,577
+     - 4,709.0

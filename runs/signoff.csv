@@ -1,22 +1,22 @@
 name,figure,value
-cachalot_eir,bench_cycles,29542
+cachalot_eir,bench_cycles,29650
 cachalot_eir,bench_pipe_mpps,1191.1
-cachalot_eir,bench_workload_end_ns,24315.7
-cachalot_eir,bench_workload_start_ns,20898.7
-cachalot_eir,cell_area_um2,4704.95
-cachalot_eir,core_area_um2,194877
-cachalot_eir,die_area_um2,197448
-cachalot_eir,excepted_endpoints,326
+cachalot_eir,bench_workload_end_ns,24422
+cachalot_eir,bench_workload_start_ns,21005
+cachalot_eir,cell_area_um2,4709
+cachalot_eir,core_area_um2,1.9488e+05
+cachalot_eir,die_area_um2,1.9745e+05
+cachalot_eir,excepted_endpoints,330
 cachalot_eir,exceptions,18
-cachalot_eir,hold_slack_ns,-0.00625
+cachalot_eir,hold_slack_ns,0.000756
 cachalot_eir,max_delays_ns,0.833
 cachalot_eir,multicycles,7
 cachalot_eir,period_ns,0.833
-cachalot_eir,power_mw,305.59
-cachalot_eir,setup_slack_ns,-0.011345
-cachalot_eir,synth_cells,22495
-cachalot_eir,timed_endpoints,24334
-cachalot_eir,wire_length_um,676687
+cachalot_eir,power_mw,303.83
+cachalot_eir,setup_slack_ns,0
+cachalot_eir,synth_cells,22037
+cachalot_eir,timed_endpoints,24370
+cachalot_eir,wire_length_um,6.811e+05
 lookup_partition,bench_cycles,29542
 lookup_partition,bench_pipe_mpps,1191.1
 lookup_partition,bench_workload_end_ns,24315.7

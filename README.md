@@ -12,14 +12,18 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 The current RTL is **not signed off at the top**. Commit 312bdf2 changed two modules of the top after the sign-off
 below: the register bridge now keeps a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6 and 7 are
 no longer refused while the engine is busy. The partition does not contain either module. Its sign-off passed again
-with the current testbench at commits 685733a (run 31) and 239d744 (run 32), with run 30's figures. The top's
-rebuild for the new RTL has not finished (record "Top register bridge 2"): run 32 started from an empty build
-folder, and its detailed routing held six markers beside two via stacks of the power straps without converging.
-Commit fc08ec4 stops that routing at iteration 24 and leaves the markers to the ECO stages, and run 33 continues
-from there. Its routed database read -52.7 ps of setup at SS before the ECO (-30.1 ps in run 30), and the ECO's
-repair stage then stopped on an error of the global router (GRT-0703) whose cause is open. So the top has no
-sign-off, flat timing, scan, BIST or reset check with the current RTL. The table below gives the layout at commit
-cc4eb90, with the RTL before that change, except where it names run 31.
+with the current testbench at commits 685733a (run 31) and 239d744 (run 32), with run 30's figures. The top was laid
+out again with the new RTL in runs 32 to 34 (records "Top register bridge 2" and "Top register bridge 3"). Run 34 took
+it through the ECO stages, which needed four mends on the way (commits 0264ee4, 020cbce, bd3914a and e5304c9), and
+`signoff run signoff/cachalot_eir.toml` at commit e5304c9 gave **SIGNOFF FAIL** on one shape: an M1 minimum-area
+marker on the clock leaf net `clknet_leaf_18_clock_tap_leaf_0_net` at (87.273, 177.435) um, which the ECO's detailed
+routing had not reported. The routing check and the DRC check (M1.A.1) both failed on it. The record check failed as
+well, because `runs/signoff.csv` still held the earlier RTL's synthesis and exception counts; that file now holds run
+34's figures. The other 27 items passed, timing included (functional setup +8.9 ps at SS, hold +7.8 ps functional and
++0.8 ps shift at FF). All seven own checks passed on run 34's databases (`make checks`), flat timing included
+(functional setup +8.9 ps at SS, hold +6.3 ps at FF; latest clock pin 592.1 ps against 595 ps), as did the shift
+workload's power and IR run. The table below gives the layout at commit cc4eb90, with the RTL before that change,
+except where it names run 31 or run 34.
 
 That layout was **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
 clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
@@ -74,7 +78,7 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.27% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 29, both levels |
 | power | | 306.1 mW full-rate and 100.6 mW shift at TT (estimate) | run 29 |
 | DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 29 |
-| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check. With the current RTL the top's chains are 2,358 and 2,356 (0.08%), not yet shifted | release run; run 31's placement |
+| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check. With the current RTL the top's chains are 2,358 and 2,356 (0.08%), and every chain of run 34's final netlists shifts through in the own scan check | release run; run 31's placement; run 34 |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
 | floorplan rules | channels at most 12 um and the other rules | 60 rules pass at the top, channels 11.93 um | release run, own floorplan check |
@@ -85,8 +89,8 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | run 29, sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 29, sign-off mutant check |
 
-The top's sign-off with the current RTL is open, because runs 31 to 33 did not reach it. No sign-off of that RTL has
-failed, so `signoff/pending` has no row for it. The project keeps its open items in `signoff/pending`, one row
+The top's sign-off with the current RTL failed in run 34 on one routing marker (see above). The mend is a change to
+the layout, so `signoff/pending` has no row for it. The project keeps its open items in `signoff/pending`, one row
 each, and the file is removed while the list is empty.
 
 Margins are thin in three places. Flat timing reads +0.3 ps of functional setup at SS on a path from the band into
@@ -156,7 +160,8 @@ synthesized top. The top is synthesized there against views of the placed partit
 commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
 commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, one of commit e80b413 in 35 min 24 s at the
 lowest priority beside a twelve-thread detailed routing run, and one of commit 239d744 in 15 min 41 s at the lowest
-priority beside the partition's four-thread stages of a `make signoff` run.
+priority beside the partition's four-thread stages of a `make signoff` run, and one of commit 0264ee4 in 21 min
+52 s at the lowest priority beside the top's twelve-thread ECO routing.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
