@@ -62,7 +62,7 @@ The threshold-voltage stage took setup from -57.67 to +8.94 ps at SS with 215 ce
 shift-mode swap stage then slowed 123 cells for shift hold (-3.40 to -0.18 ps at FF). The final report of that
 database read -57.6 ps of setup at SS on one path, ``req_valid[6]`` to ``u_partition_6``: the shift stage had
 slowed all six buffers of that request path back to R, each because its own functional setup slack (52.62 ps) was
-above the stage's floor of 50 ps, and together they cost 110 ps. The stage was stopped in the views.
+above the stage's floor of 50 ps, and together they cost 110 ps. Run 34b was stopped in the views.
 
 Commit bd3914a slows one cell of each shift hold path in a pass, the one with the most functional setup, and
 charges the path's other cells for it; the setup list holds each cell's worst pin, a flop's data input included. The
@@ -71,7 +71,7 @@ at bd3914a (10:09) gave shift hold -0.26 ps: 60 cells slowed, two endpoints left
 (the request path's branch to the sampler, whose shared buffers the charge had blocked) and
 ``u_insert_engine/words[123]`` on its scan input (behind ``pick_entry[53]`` and one hold buffer already at R). The
 flop had 95.4 ps of setup but was never found in the list: the list was read as a Tcl list, which drops the
-escapes of bracketed names. It was stopped in the views.
+escapes of bracketed names. Run 34c was stopped in the views.
 
 Commit e5304c9 reads the list by name and slack, and a swap of a cell with slack s caps each other cell of the hold
 path at s less one swap's cost (20 ps), so that a functional path through several slowed cells keeps at least the
@@ -113,7 +113,7 @@ The record check compared the run with ``runs/signoff.csv``, which held the figu
 the file now holds run 34's figures. The shift workload's power and IR run (``--only power,ir``) passed: 100.7 mW.
 The full-rate run gave 303.8 mW. The worst static drops read from sign-off's voltage files are 1.42% VDD and 1.50%
 VSS at full rate and 0.44% and 0.47% in shift (estimates: the SRAM has only a typical view). ``make ir-maps`` drew
-the four maps again.
+the four maps again, the partition's from run 32's sign-off folder.
 
 Sign-off's timing reports give, as the worst of each report:
 

@@ -160,8 +160,9 @@ synthesized top. The top is synthesized there against views of the placed partit
 commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
 commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, one of commit e80b413 in 35 min 24 s at the
 lowest priority beside a twelve-thread detailed routing run, and one of commit 239d744 in 15 min 41 s at the lowest
-priority beside the partition's four-thread stages of a `make signoff` run, and one of commit 0264ee4 in 21 min
-52 s at the lowest priority beside the top's twelve-thread ECO routing.
+priority beside the partition's four-thread stages of a `make signoff` run, one of commit 0264ee4 in 21 min
+52 s at the lowest priority beside the top's twelve-thread ECO routing, and one of commit aa24c32 in 16 min 22 s with
+no other run on the machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
