@@ -38,9 +38,9 @@ First review
      - high
      - Four-phase level handshake through two-flop synchronizers. The core copies address and data when it accepts
        a request, and the register side starts only after it has seen the acknowledge low. A core reset raises a
-       notice that the register side must return before the core takes a transfer. Until then the register side
-       ignores its acknowledge, and it repeats only the transfer acknowledged in the three cycles before the notice
-       arrived, which the reset may have wiped.
+       notice that the register side must return before the core takes a transfer. From the edge at which it takes
+       the notice in until it has returned it, the register side ignores its acknowledge, and it repeats only the
+       transfer acknowledged in the three cycles before that edge, which the reset may have wiped.
      - reg_reset, core_reset (each reset alone in mid-transfer, an access in the first cycle after it), bridge_reset
        (a core reset swept across single and back-to-back transfers in steps shorter than a ``clk`` period)
    * - DR-3

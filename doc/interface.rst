@@ -849,8 +849,9 @@ specification*, section Resets.
        cut off this way may or may not have been executed. The host keeps ``reg_req`` low.
      - A transfer raised in the first ``reg_clk`` cycle after the reset is executed once.
    * - register port, ``rst_n``
-     - No acknowledge is given, including one that was on its way when the reset reached the core. A transfer that
-       is waiting or is started stays pending in the register side.
+     - An acknowledge that was on its way when the reset reached the core can still come at the first or second
+       ``reg_clk`` edge after it, and a read acknowledged this way returns the value from before the reset. No other
+       acknowledge is given. A transfer that is waiting or is started stays pending in the register side.
      - The pending transfer is executed once and acknowledged. If it had run before the reset, it runs again. A
        transfer acknowledged after the reset reached the core, or less than one ``reg_clk`` cycle before, is run
        again before the next transfer and without a second acknowledge, so a write acknowledged after the reset

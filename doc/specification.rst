@@ -319,10 +319,10 @@ tree gives these cycles.
        side idle with its acknowledge level low and its reset notice raised.
    * - a+3 to b+3
      - Reset holds. No result appears, requests are ignored and no command moves. The acknowledge level stays low.
-       The register side takes the notice in two or three ``reg_clk`` edges after a+3 and from then ignores its
-       acknowledge synchronizer until it has returned the notice, so an acknowledge that was already inside the
-       synchronizer gives no ``reg_ack``. A transfer that the register side had handed over keeps its request level
-       high.
+       The register side takes the notice in at the third ``reg_clk`` edge after a+3 (the fourth if its synchronizer
+       resolves late) and from then ignores its acknowledge synchronizer until it has returned the notice. An
+       acknowledge that was already inside that synchronizer at a+3 can still give ``reg_ack`` at the first or second
+       edge. A transfer that the register side had handed over keeps its request level high.
    * - b
      - The synchronizer's first flop rises.
    * - b+1, b+2, b+3
