@@ -109,6 +109,7 @@ top-final: top-route
 # routes the changed nets again, extracts the result and repairs and routes once more. The threshold-voltage stage
 # then repairs the last data slew and setup misses by swaps that keep every footprint and wire, and the shift-mode
 # swap stage slows cells on the last short shift paths the same way.
+# The stub stage routes again each net whose wire still goes down to a pin that an earlier stage took off it.
 # The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
 # The final report and GDS are written from that database in the flow variant eco (TOP_ECO_VARIANT, which a trial
 # of the ECO stages sets to a name of its own).
@@ -165,7 +166,7 @@ top-eco-clean: top-eco-repair
 
 top-eco: top-eco-clean
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_clean.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_grid.tcl pdn.tcl upper_grid.tcl final_rc.tcl) -- \
+	  $(addprefix flow/cachalot_eir/,eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_stub.tcl eco_grid.tcl pdn.tcl upper_grid.tcl final_rc.tcl) -- \
 	  $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
@@ -189,8 +190,10 @@ top-eco-run:
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef \
 	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb \
 	  ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) ECO_SHIFT_VT_SETUP=$(TOP_ECO_SHIFT_VT_SETUP)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_stub.tcl RUN_LOG_NAME_STEM=6_0_eco_stub \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_stub.odb ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_grid.tcl RUN_LOG_NAME_STEM=6_0_eco_grid \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_stub.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # VIEWS

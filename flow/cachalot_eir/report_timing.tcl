@@ -16,11 +16,16 @@ read_db $::env(TIMING_ODB)
 if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TIMING_SDC)
+# The routed stage reads its wires before the constraints, as sign-off does: the port budgets count from the
+# register whose clock arrives nearest the mean, and without wires that is another register. On run 34's final
+# database at FF, the constraints read first gave functional hold -1.1 ps on req_valid[2], and read after the wires
+# +7.8 ps, sign-off's figure.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "final"} {
   read_spef $::env(TIMING_SPEF)
+  read_sdc $::env(TIMING_SDC)
 } else {
+  read_sdc $::env(TIMING_SDC)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

@@ -17,11 +17,15 @@ read_db $::env(TIMING_ODB)
 if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TIMING_SDC)
+# The routed stage reads its wires before the constraints, as sign-off does: the port budgets count from the
+# register whose clock arrives nearest the mean, and without wires that can be another register (the top's
+# report_timing.tcl gives a case).
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "final"} {
   read_spef $::env(TIMING_SPEF)
+  read_sdc $::env(TIMING_SDC)
 } else {
+  read_sdc $::env(TIMING_SDC)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
