@@ -8,8 +8,8 @@ Software loads its tables through a 32-bit register port on the west edge. The b
 eight lookup partitions in one row along the south and a band of shared logic across the north (*Cachalot-EIR
 specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
 
-Measured figures in these notes come from run 29, the ``make signoff`` that signed the block off (record "Top closure
-10"), unless another run is named. The pin positions come from the release run (record "Top release 1"), and the
+Measured figures in these notes come from run 35, whose layout is signed off at both levels (record "Top register
+bridge 4"), unless another run is named. The pin positions come from the release run (record "Top release 1"), and the
 scripts that place the pins and draw the floorplan have not changed since.
 
 
@@ -113,7 +113,7 @@ Insertion delay
 
 The neighbours balance their clocks against the block's registers, and the port budgets count from the mean arrival
 at them (see `Port timing`_). The limit is 595 ps from the pin at each corner (*Cachalot-EIR specification*, section
-Insertion budget). The project's clock check and flat timing on run 29's final databases, on the extracted wires,
+Insertion budget). The project's clock check and flat timing on run 35's final databases, on the extracted wires,
 give these arrivals of the rising edge after the clock pin.
 
 .. list-table::
@@ -123,26 +123,26 @@ give these arrivals of the rising edge after the clock pin.
    * - arrival
      - SS
      - FF
-   * - ``clk`` at the band's 4,634 registers
-     - 484.9 to 582.4 ps
-     - 320.4 to 398.9 ps
+   * - ``clk`` at the band's 4,637 registers
+     - 483.8 to 592.1 ps
+     - 316.9 to 403.3 ps
    * - ``clk`` at the partitions' clock pins
-     - 245.0 to 263.7 ps
-     - 171.8 to 181.1 ps
+     - 247.1 to 253.0 ps
+     - 170.0 to 180.1 ps
    * - ``clk`` at each partition's latest register
-     - 525.0 to 543.4 ps
-     - 351.2 to 360.5 ps
+     - 527.1 to 533.4 ps
+     - 349.2 to 359.7 ps
    * - mean of the ``clk`` registers, as sign-off takes it for the port budgets
-     - 530.1 ps
-     - 360.7 ps
+     - 545.6 ps
+     - 371.0 ps
    * - mean of the ``reg_clk`` registers
-     - 458.3 ps
-     - 323.2 ps
+     - 458.6 ps
+     - 323.0 ps
 
-The partitions' registers are timed in the flat netlist of both levels. Partitions 6 and 7 have the latest clock
-pins at SS (263.7 and 263.0 ps) and partitions 4 and 5 the earliest (245.0 ps). The pins spread over 18.7 ps at SS
-and 9.3 ps at FF, within the 25 ps that the partitions' balance allows. The latest band register is
-``u_maint_bus/hold_cmd[608]``, one of five registers on a leaf buffer of their own, at 582.4 ps at SS.
+The partitions' registers are timed in the flat netlist of both levels. Partition 3 has the latest clock pin at SS
+(253.0 ps) and partitions 4 and 5 the earliest (247.1 ps). The pins spread over 6.0 ps at SS and 10.1 ps at FF,
+within the 25 ps that the partitions' balance allows. The latest band register is
+``u_maint_bus/gen_pair[2].data[7]``, at 592.1 ps at SS.
 
 Shift clocks
 ------------
@@ -150,7 +150,7 @@ Shift clocks
 Pair j is partitions 2j and 2j+1 with the top logic in their region, and it shifts on ``scan_clk<j>``. The register
 port and both ends of the top's chains shift on ``scan_clk0`` through the register port's own multiplexer. The tester
 keeps the four shift clocks 1.0 ns apart, so that about a quarter of the flops switch at each edge, and each pair must
-arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The project's clock check on run 29's final
+arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The project's clock check on run 35's final
 database gives these arrivals, each pair's the mean of its two partition clock pins, counted from the edge of
 ``scan_clk0`` at its pin.
 
@@ -166,25 +166,25 @@ database gives these arrivals, each pair's the mean of its two partition clock p
    * - 0
      - 0, 1
      - ``scan_clk0``, 0 ns
-     - 426.1 ps
-     - 302.0 ps
+     - 420.5 ps
+     - 297.2 ps
    * - 1
      - 2, 3
      - ``scan_clk1``, 1 ns
-     - 1427.1 ps
-     - 1307.6 ps
+     - 1429.3 ps
+     - 1309.3 ps
    * - 2
      - 4, 5
      - ``scan_clk2``, 2 ns
-     - 2416.5 ps
-     - 2296.6 ps
+     - 2431.4 ps
+     - 2309.8 ps
    * - 3
      - 6, 7
      - ``scan_clk3``, 3 ns
-     - 3443.0 ps
-     - 3311.2 ps
+     - 3436.7 ps
+     - 3309.4 ps
 
-Pairs 1, 2 and 3 follow the pair before them by 1000.9, 989.4 and 1026.5 ps at SS and 1005.6, 989.0 and 1014.6 ps
+Pairs 1, 2 and 3 follow the pair before them by 1008.8, 1002.1 and 1005.3 ps at SS and 1012.1, 1000.5 and 999.6 ps
 at FF, within the 0.15 ns.
 
 
@@ -256,9 +256,9 @@ Scan and memory test
 
 The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 4k to 4k+3 are partition k's chains
 0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
-follow are in *Cachalot-EIR specification*, section Test. The partitions' chain lengths are those that the project's scan
-check shifted through in run 29. The top's two chains are as run 31's scan stitching wrote them for the current RTL,
-and the scan check shifted every chain through on run 34's final netlists.
+follow are in *Cachalot-EIR specification*, section Test. The partitions' chain lengths are as the release run's scan
+stitching wrote them, and the top's two as run 31's wrote them for the current RTL. The project's scan check shifted
+every chain through on run 35's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ the top's M7 straps join each partition's M6 supply straps.
 
 The IR analysis takes the bumps as ideal sources, so the chip's drop above the bumps is not counted in the block's
 limit. The specification's limit is 3% at 1.25 times the power of each workload, and the drops of the two levels
-add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from run 29's
+add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from run 35's
 sign-off at the simulated power, then their sum at 1.25 times that power and the margin to 3%. The SRAM has
 only a typical view, so every figure here is an estimate.
 
@@ -341,8 +341,8 @@ only a typical view, so every figure here is an estimate.
      - share
      - measured at
    * - top, bumps to the partitions' M6 pins, full-rate
-     - 1.43%
-     - 1.51%
+     - 1.42%
+     - 1.50%
      - 1.8%
      - ``u_partition_6`` and ``u_partition_4``
    * - partition, M6 pins to the cells, full-rate
@@ -351,10 +351,10 @@ only a typical view, so every figure here is an estimate.
      - 0.6%
      - a leaf clock buffer
    * - block, full-rate, sum x 1.25
-     - 2.15%
-     - 2.27%
+     - 2.14%
+     - 2.25%
      - 3%
-     - margin 0.85 and 0.73 points
+     - margin 0.86 and 0.75 points
    * - top, shift
      - 0.44%
      - 0.47%
@@ -371,8 +371,8 @@ only a typical view, so every figure here is an estimate.
      - 3%
      - margin 2.32 and 2.32 points
 
-The same sign-off puts the whole block at 306.1 mW in the full-rate workload and 100.6 mW in shift at TT, each
-partition counted with the 36.5 mW (full-rate) and 11.3 mW (shift) of its own run (estimate). The IR maps of both
+The same sign-off puts the whole block at 303.8 mW in the full-rate workload and 100.7 mW in shift at TT, each
+partition counted with the 36.2 mW (full-rate) and 11.3 mW (shift) of its own run (estimate). The IR maps of both
 workloads at both levels are part of the hand-off.
 
 
@@ -491,9 +491,9 @@ the build results. It reads the kit's cell libraries and no timing model of eith
 Sign-off
 ========
 
-The block is signed off. Run 29 gave SIGNOFF PASS for ``lookup_partition`` and for ``cachalot_eir`` with the
+The block is signed off. Run 35 gave SIGNOFF PASS for ``lookup_partition`` and for ``cachalot_eir`` with the
 full-rate workload, the power and IR runs with the shift workload passed at both levels, and the project's own checks
-passed (record "Top closure 10"). The thinnest margins are these.
+passed (record "Top register bridge 4"). The thinnest margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -503,22 +503,21 @@ passed (record "Top closure 10"). The thinnest margins are these.
      - figure
      - check
    * - setup, functional, SS
-     - +8.0 ps, ``u_maint_bus/gen_credit[0].count[0]`` to ``mnt_cmd_data[292]``
+     - +8.9 ps, ``u_insert_engine/free_valid`` to ``u_insert_engine/src_cmd[13]``
      - sign-off
    * - hold, FF
-     - +3.3 ps functional and +1.3 ps shift, ``u_maint_bus/mnt_cmd_data[294]`` to the scan input of
-       ``mnt_cmd_data[304]``
+     - +7.8 ps functional, ``u_maint_bus/rsp_data[58]`` to the scan input of ``rsp_data[99]``; +0.8 ps shift,
+       ``scan_in[7]`` to ``u_partition_1/scan_in[3]``
      - sign-off
    * - flat timing of the whole block
-     - functional setup +0.3 ps at SS into ``u_partition_2``'s maintenance port, where the partition's views time
-       the pin at an ideal slew
+     - functional setup +8.9 ps at SS and hold +6.3 ps at FF, shift hold +4.3 ps at FF, between registers
      - own flat timing
    * - insertion delay, at most 595 ps
-     - band registers up to 582.4 ps at SS
+     - band registers up to 592.1 ps at SS
      - own clock check
    * - clock slew at TT, at most 60 ps
-     - 40.5 ps
+     - 51.8 ps
      - sign-off
 
 The integrator should balance against the insertion figures above, which include the late band registers, and
-should expect the partition pins' spread of about 19 ps at SS.
+should expect the partition pins' spread of about 6 ps at SS and 10 ps at FF.

@@ -666,3 +666,12 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 1 router and DRC marker
      - 30,577
      - 4,709.0
+   * - Top register bridge 4, run 35, top, stub stage and sign-off at 0cc5d78
+     - sign-off: SIGNOFF PASS at both levels
+     - +8.9
+     - 0.0
+     - +7.8 (func FF), +0.8 (shift FF)
+     - 0
+     - 0
+     - 30,577
+     - 4,709.0

@@ -9,28 +9,23 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The current RTL is **not signed off at the top**. Commit 312bdf2 changed two modules of the top after the sign-off
-below: the register bridge now keeps a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6 and 7 are
-no longer refused while the engine is busy. The partition does not contain either module. Its sign-off passed again
-with the current testbench at commits 685733a (run 31) and 239d744 (run 32), with run 30's figures. The top was laid
-out again with the new RTL in runs 32 to 34 (records "Top register bridge 2" and "Top register bridge 3"). Run 34 took
-it through the ECO stages, which needed four mends on the way (commits 0264ee4, 020cbce, bd3914a and e5304c9), and
-`signoff run signoff/cachalot_eir.toml` at commit e5304c9 gave **SIGNOFF FAIL** on one shape: an M1 minimum-area
-marker on the clock leaf net `clknet_leaf_18_clock_tap_leaf_0_net` at (87.273, 177.435) um, which the ECO's detailed
-routing had not reported. The routing check and the DRC check (M1.A.1) both failed on it. The record check failed as
-well, because `runs/signoff.csv` still held the earlier RTL's synthesis and exception counts; that file now holds run
-34's figures. The other 27 items passed, timing included (functional setup +8.9 ps at SS, hold +7.8 ps functional and
-+0.8 ps shift at FF). All seven own checks passed on run 34's databases (`make checks`), flat timing included
-(functional setup +8.9 ps at SS, hold +6.3 ps at FF; latest clock pin 592.1 ps against 595 ps), as did the shift
-workload's power and IR run. The table below gives the layout at commit cc4eb90, with the RTL before that change,
-except where it names run 31 or run 34.
+The current RTL is **signed off** at both levels. With the files of commit 0cc5d78, `signoff run
+signoff/cachalot_eir.toml` on run 35's databases gave **SIGNOFF PASS** for the top (30 checks pass, 4 not
+applicable), and `signoff run signoff/lookup_partition.toml` gave **SIGNOFF PASS** for the partition (29 pass, 5 not
+applicable). The power and IR runs with the shift workload passed at both levels, and all seven own checks passed,
+flat timing included, the scan check on its second run after its date guard had stopped the first (record "Top
+register bridge 4"). Commit 312bdf2 had changed two modules of the top after the earlier sign-off: the register bridge keeps
+a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6 and 7 are not refused while the engine is busy.
+The partition contains neither. The top was laid out again with that RTL in runs 32 to 35 (records "Top register
+bridge 2" to "Top register bridge 4"). Run 35 ran from run 34's build folder, whose ECO stages ran in four parts
+with a mend before each, and added the stub stage (`flow/cachalot_eir/eco_stub.tcl`), which takes out of the wires
+the one V1 via that the balance stage had left at a moved flop's old clock pin. The ECO stages have not run from an
+empty build folder with the current flow, so `make signoff` on a clean checkout is not yet shown to give run 35's
+layout.
 
-That layout was **signed off**. `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top release 2") ran on a
-clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing else on the
-machine). It rebuilt both levels from the RTL to GDS, ECO stages included, and gave SIGNOFF PASS for the partition
-and for the top; the power and IR runs with the shift workload passed at both levels, and every own check passed,
-flat timing included (`signoff: exit 0`). Every figure that it shares with run 29 at commit 4279956 (record "Top
-closure 10"), which had reused the earlier stages of previous runs, came out the same.
+The layout before that RTL change was signed off by `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top
+release 2"), on a clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing
+else on the machine): SIGNOFF PASS at both levels, with every own check.
 
 The top's closure, in short (records "Top closure 4" to "Top closure 10"):
 
@@ -40,62 +35,62 @@ The top's closure, in short (records "Top closure 4" to "Top closure 10"):
   (`flow/common/derated_checks.tcl`). OpenSTA's `write_timing_model` sets the derates aside, so the earlier views
   read every check at a partition input 15 to 38 ps too kindly at SS.
 - The ECO on the routed database balances the clocks first, then repairs in two rounds, the second on extracted
-  wires, and ends with stages that swap threshold voltages only, so no wire changes.
+  wires, and ends with stages that swap threshold voltages only, so no wire changes, and a stage that takes out of
+  the wires any V1 via left at a pin that an earlier stage moved away.
 - Extraction runs in a session of its own that never writes the database, because OpenROAD's extraction encodes
   every wire again and drops the router's patch shapes.
 - Far clock sinks of a tree net get one leaf buffer per group of at most 20 um. One buffer at the centre of two
   groups 50 um apart left five clock pins at 64.8 ps of slew at TT in run 28.
 
-The table gives each target against the figure of run 29, or of the release run at commit 04c419d (record "Top
-release 1") where it names that run. Run 30 from an empty build folder gave every figure of the table again. The
-partition's sign-off in run 29 and run 30 gave the same figures as in the release run.
-Figures that rest on the SRAM's typical-only view are estimates.
+The table gives each target against the figure of run 35, or of the release run at commit 04c419d (record "Top
+release 1") where it names that run. The partition's sign-off in run 35 gave the same figures as in the release
+run. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | release run, sign-off bench at both levels |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,855 placed and routed | release run |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run and run 29 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run and run 35 |
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable | run 29 |
-| setup at SS, top | no negative slack | +8.0 ps func (`gen_credit[0].count[0]` to `mnt_cmd_data[292]`), shift met | run 29 |
-| hold at SS, TT and FF, top | no negative slack | func +12.0, +6.5 and +3.3 ps; shift +10.0, +4.5 and +1.3 ps | run 29 |
-| clock slew at TT, top | at most 60 ps | 40.5 ps (`u_insert_engine/left_valid`), 0 of 4,723 clock pins over | run 29 |
-| port skew at the request samplers | at most 41.65 ps | 15.1 ps at SS, 16.5 ps at TT, 24.9 ps at FF | run 29 |
-| data slew, top | at most 320 ps | met at every corner (worst 302.5 ps at SS) | run 29 |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 484.9 to 582.4 ps at SS; latest partition register 540.6 ps at SS | run 29, own clock check |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable | run 35 |
+| setup at SS, top | no negative slack | +8.9 ps func (`u_insert_engine/free_valid` to `src_cmd[13]`), shift met | run 35 |
+| hold at SS, TT and FF, top | no negative slack | func +25.6, +15.9 and +7.8 ps; shift +23.6, +13.9 and +0.8 ps | run 35 |
+| clock slew at TT, top | at most 60 ps | 51.8 ps (`u_maint_bus/rsp_data[37]`), 0 of 4,732 clock pins over | run 35 |
+| port skew at the request samplers | at most 41.65 ps | 7.0 ps at SS, 17.7 ps at TT, 26.3 ps at FF | run 35 |
+| data slew, top | at most 320 ps | met at every corner (worst 308.1 ps at SS) | run 35 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 483.8 to 592.1 ps at SS; latest partition register 533.4 ps at SS | run 35, own clock check and flat timing |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 18.7 ps at SS (245.0 to 263.7 ps), 9.3 ps at FF | run 29, own clock check |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1000.9, 989.4 and 1026.5 ps at SS; 1005.6, 989.0 and 1014.6 ps at FF | run 29, own clock check |
-| flat timing of the hierarchy | no negative slack between registers | func setup +0.3 ps at SS, func hold +3.3 ps at FF; shift hold +1.3 ps at FF, shift setup met; port paths as a note (shift hold -3.9 ps at FF against a partition's reference register) | run 29, own flat timing |
-| top cells and area | | 30,556 cells, 4,685.9 um2 of cells, 77.8% of the core with the partitions | run 29 |
-| SLVT share | at most 25% of cells | 21.9% (partition), 20.4% (top) | run 29, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.47% (top) | run 29, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.43% VDD and 1.51% VSS, shift 0.44% and 0.47% (estimate) | run 29 |
-| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.15% VDD and 2.27% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 29, both levels |
-| power | | 306.1 mW full-rate and 100.6 mW shift at TT (estimate) | run 29 |
-| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 29 |
-| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,353 and 2,352 (top, 0.04%) with 8 lockup latches and a head latch each; every chain shifts through in the own scan check. With the current RTL the top's chains are 2,358 and 2,356 (0.08%), and every chain of run 34's final netlists shifts through in the own scan check | release run; run 31's placement; run 34 |
+| partition clock pins | within 25 ps at SS and FF | 6.0 ps at SS (247.1 to 253.0 ps), 10.1 ps at FF | run 35, own clock check |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1008.8, 1002.1 and 1005.3 ps at SS; 1012.1, 1000.5 and 999.6 ps at FF | run 35, own clock check |
+| flat timing of the hierarchy | no negative slack between registers | func setup +8.9 ps at SS, func hold +6.3 ps at FF; shift hold +4.3 ps at FF, shift setup met; port paths as a note (shift hold +4.2 ps at FF) | run 35, own flat timing |
+| top cells and area | | 30,577 cells, 4,709.0 um2 of cells, 77.8% of the core with the partitions | run 35 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 20.8% (top) | run 35, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 4.92% (top) | run 35, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.42% VDD and 1.50% VSS, shift 0.44% and 0.47% (estimate) | run 35 |
+| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.14% VDD and 2.25% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 35, both levels |
+| power | | 303.8 mW full-rate and 100.7 mW shift at TT (estimate) | run 35 |
+| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 35 |
+| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,358 and 2,356 (top, 0.08%) with 8 lockup latches and a head latch each; every chain of the final netlists shifts through in the own scan check | release run; run 31's placement; run 35 |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
 | floorplan rules | channels at most 12 um and the other rules | 60 rules pass at the top, channels 11.93 um | release run, own floorplan check |
 | partition utilization | 54% routed | 53.7% routed | release run |
 | outline | partition at most 18,330 um2, block at most 200,000 um2 | 111.24 x 164.70 um (18,321 um2), 993.6 x 198.72 um (197,448 um2) | release run |
-| static IR drop, partition | 0.6% at simulated power | full-rate 0.29% VDD and 0.30% VSS, shift 0.10% and 0.07% (estimate) | release run and run 29 |
+| static IR drop, partition | 0.6% at simulated power | full-rate 0.29% VDD and 0.30% VSS, shift 0.10% and 0.07% (estimate) | release run and run 35 |
 | DRC, LVS, routing, partition | clean | 0 violations on 41 of 204 windows, LVS and routing pass | release run |
-| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.4% (top) | run 29, sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 29, sign-off mutant check |
+| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.2% (top) | run 35, sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 35, sign-off mutant check |
 
-The top's sign-off with the current RTL failed in run 34 on one routing marker (see above). The mend is a change to
-the layout, so `signoff/pending` has no row for it. The project keeps its open items in `signoff/pending`, one row
-each, and the file is removed while the list is empty.
+The project keeps its open items in `signoff/pending`, one row each, and the file is removed while the list is
+empty, as it is now.
 
-Margins are thin in three places. Flat timing reads +0.3 ps of functional setup at SS on a path from the band into
-`u_partition_2`'s maintenance port, where the partition's views, which time each input pin at an ideal slew, read
-more. Hold at FF is +3.3 ps in the functional mode and +1.3 ps in shift, on a scan path in the band.
+Margins are thin in three places. Shift hold at FF is +0.8 ps in sign-off, on the port path from `scan_in[7]` to
+`u_partition_1/scan_in[3]`. The latest band register, `u_maint_bus/gen_pair[2].data[7]`, is clocked 592.1 ps after
+the pin at SS, 2.9 ps inside the 595 ps insertion limit. Functional setup at SS is +8.9 ps, on
+`u_insert_engine/free_valid` to `src_cmd[13]`.
 
 Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 3 in the draw of the current RTL, 2 in run 29's) is equivalent at the
 ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sets data bit 43 of a command that
@@ -123,7 +118,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
 - Signed off: the partition (`signoff run signoff/lookup_partition.toml`, SIGNOFF PASS with the full-rate
   workload, and its power and IR drop with the shift workload).
 - Not signed off in the release: the top, with the misses of record "Top release 1". Run 29 signed it off at
-  commit 4279956, after the release (see above).
+  commit 4279956, after the release (record "Top closure 10"), and run 35 signed off the top of the current RTL
+  (see above).
 - Hand-off: `make handoff` writes the views of both levels into `build/handoff` (see *Cachalot-EIR integration
   notes*, section Hand-off views). On the release run's databases it built and checked all 26 views and the
   manifest (record "Top release 1"). On run 29's databases it did the same at commit 3423d4e, and
@@ -131,7 +127,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   "Top closure 10"). On run 30's databases it built and checked them again at commit 8aadab2 (record "Top
   release 2").
 - Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30, with the RTL of commit cc4eb90),
-  then `make handoff`.
+  then `make handoff`. With the current RTL and flow it has not run from an empty build folder; the parts of run 34
+  that ran the ECO stages took about 2 h 45 min between them.
 
 The RTL was frozen at commit f8a0993. Two changes followed, each with a failing case as its reason. Commit 312bdf2
 mends the register bridge across a core reset and the `ENG_CMD` refusal, with the bench's `bridge_reset` run and
