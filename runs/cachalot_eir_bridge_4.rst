@@ -131,6 +131,16 @@ partition clock pins at 247.1 to 253.0 ps at SS (spread 6.0 ps) and 170.0 to 180
 shift pairs 1 to 3 at 1008.8, 1002.1 and 1005.3 ps after the pair before them at SS and 1012.1, 1000.5 and 999.6 ps
 at FF.
 
+Hand-off and CI
+---------------
+
+``make handoff && make handoff-check`` at commit effec0c (14:18 to 14:45) wrote the views of both levels again and
+collected and checked the folder (``handoff-check: exit 0``). After the partition's views had been written again,
+every stamp of the top's stages was still current. ``make flat-timing CHECKS_FROM_HANDOFF=1`` (14:45 to 15:07) timed
+the block flat from the folder with the figures above: functional setup +8.9 ps at SS and hold +6.3 ps at FF, shift
+hold +4.3 ps at FF, latest clock pin 592.1 ps. A clean clone of effec0c passed ``.ci/run`` in 14 min 52 s, at the
+lowest priority beside the hand-off run.
+
 Not done
 --------
 

@@ -125,7 +125,8 @@ the recorded figures and one crossing entry of the top's sign-off configuration,
   manifest (record "Top release 1"). On run 29's databases it did the same at commit 3423d4e, and
   `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the figures of the table (record
   "Top closure 10"). On run 30's databases it built and checked them again at commit 8aadab2 (record "Top
-  release 2").
+  release 2"), and on run 35's at commit effec0c, where the flat timing from them gave the figures of the table
+  (record "Top register bridge 4").
 - Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30, with the RTL of commit cc4eb90),
   then `make handoff`. With the current RTL and flow it has not run from an empty build folder; the parts of run 34
   that ran the ECO stages took about 2 h 45 min between them.
@@ -158,8 +159,9 @@ commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while 
 commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, one of commit e80b413 in 35 min 24 s at the
 lowest priority beside a twelve-thread detailed routing run, and one of commit 239d744 in 15 min 41 s at the lowest
 priority beside the partition's four-thread stages of a `make signoff` run, one of commit 0264ee4 in 21 min
-52 s at the lowest priority beside the top's twelve-thread ECO routing, and one of commit aa24c32 in 16 min 22 s with
-no other run on the machine.
+52 s at the lowest priority beside the top's twelve-thread ECO routing, one of commit aa24c32 in 16 min 22 s with
+no other run on the machine, and one of commit effec0c in 14 min 52 s at the lowest priority beside a four-thread
+hand-off run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
