@@ -853,9 +853,9 @@ specification*, section Resets.
        ``reg_clk`` edge after it, and a read acknowledged this way returns the value from before the reset. No other
        acknowledge is given. A transfer that is waiting or is started stays pending in the register side.
      - The pending transfer is executed once and acknowledged. If it had run before the reset, it runs again. A
-       transfer acknowledged after the reset reached the core, or less than one ``reg_clk`` cycle before, is run
-       again before the next transfer and without a second acknowledge, so a write acknowledged after the reset
-       reached the core is in effect after it.
+       transfer acknowledged after the reset reached the core is run again before the next transfer and without a
+       second acknowledge, so a write acknowledged after the reset reached the core is in effect after it. One
+       acknowledged less than one ``reg_clk`` cycle before may be run again.
    * - maintenance port of a partition
      - The top and the partitions enter and leave reset at one edge, so no command is sent into a partition in reset
        and no credit or beat comes back to an issuer in reset. ``mnt_rsp_*`` pulses are 0.
