@@ -109,7 +109,8 @@ top-final: top-route
 # routes the changed nets again, extracts the result and repairs and routes once more. The threshold-voltage stage
 # then repairs the last data slew and setup misses by swaps that keep every footprint and wire, and the shift-mode
 # swap stage slows cells on the last short shift paths the same way.
-# The stub stage routes again each net whose wire still goes down to a pin that an earlier stage took off it.
+# The stub stage takes each V1 via that lies on none of its net's pins out of the wire, and writes the wire back
+# otherwise unchanged; it routes nothing.
 # The grid stage builds M8 and M9 again from the grid file, which a database routed before that file changed needs.
 # The final report and GDS are written from that database in the flow variant eco (TOP_ECO_VARIANT, which a trial
 # of the ECO stages sets to a name of its own).

@@ -70,8 +70,9 @@ module reg_bridge (
   logic start;
 
   // The core reset clears ack_level at the edge that wipes the core, but an acknowledge already in u_sync_ack
-  // still arrives. Until the notice has been returned such an acknowledge is ignored, and one that reached
-  // reg_ack in the three cycles before the notice repeats its transfer, because the reset may have wiped it.
+  // still arrives and can give reg_ack at the first or second edge after it. From the edge at which the notice is
+  // taken in until it has been returned, u_sync_ack is ignored; a transfer whose reg_ack came in the three cycles
+  // before that edge runs again, because the reset may have wiped it.
   assign notice_event = notice_seen && !notice_taken;
   assign ack_valid = ack_seen && !notice_seen && !notice_taken;
   assign ack_recent = reg_ack || ack_age[0] || ack_age[1];

@@ -1,14 +1,11 @@
 # STUBS TO A PIN THAT LEFT
 # A signal net reaches an M1 pin through a V1 via; no signal is routed on M1 (MIN_ROUTING_LAYER = M2). Where a stage
-# takes a pin off a routed net and keeps the net's wire, the wire keeps its way down to the pin's old place: a V1 via
-# whose M1 enclosure lies on no pin of the net and is smaller than the M1 minimum area. The balance stage
-# (eco_balance.tcl) moves the reset synchronizer's second flop onto the first flop's clock leaf and keeps the leaf
-# that it left, with its wire, where that leaf still clocks other cells. On run 34's database that left one such via,
-# on clknet_leaf_18_clock_tap_leaf_0_net at (87.273, 177.435) um, the one marker of the sign-off routing and DRC
-# checks (Min_Area/M1, M1.A.1).
-# This stage takes each such via out of its wire and changes nothing else. Routing the net again was tried first: on
-# run 34's database the incremental global and detailed routing of that one net also rerouted the clock root, the
-# trunks, the partition taps and their delay buffers' nets (65 nets in all), which would move the balanced clocks.
+# takes a pin off a routed net and keeps the net's wire, as the balance stage (eco_balance.tcl) does with the clock
+# leaf that the reset synchronizer's second flop leaves, the wire keeps its way down to the pin's old place: a V1 via
+# whose M1 enclosure lies on no pin of the net and is smaller than the M1 minimum area (M1.A.1).
+# This stage takes each such via out of its wire and changes nothing else. It does not route the net again, because
+# the incremental global and detailed routing of a clock leaf also routes again the clock root, the trunks, the
+# partition taps and their delay buffers' nets, which would move the balanced clocks.
 # Each wire is written again from its own decoded path list (the router's patch rectangles included), less the via,
 # and read back; the stage stops if the result differs from the old wire in anything but the via, or if a via that it
 # cannot take out alone is found. Without such vias the database is written unchanged.
