@@ -8,8 +8,9 @@ Software loads its tables through a 32-bit register port on the west edge. The b
 eight lookup partitions in one row along the south and a band of shared logic across the north (*Cachalot-EIR
 specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
 
-Measured figures in these notes come from run 35, whose layout is signed off at both levels (record "Top register
-bridge 4"), unless another run is named. The pin positions come from the release run (record "Top release 1"), and the
+Measured figures in these notes come from run 35 (record "Top register bridge 4"), unless another run is named. Its
+top passed sign-off, but it was laid out in a build folder whose stages ran at earlier commits, and a clean build of
+the current files has not yet reached sign-off (record "Top release 3"). The pin positions come from the release run (record "Top release 1"), and the
 scripts that place the pins and draw the floorplan have not changed since.
 
 
@@ -491,9 +492,11 @@ the build results. It reads the kit's cell libraries and no timing model of eith
 Sign-off
 ========
 
-The block is signed off. Run 35 gave SIGNOFF PASS for ``lookup_partition`` and for ``cachalot_eir`` with the
-full-rate workload, the power and IR runs with the shift workload passed at both levels, and the project's own checks
-passed (record "Top register bridge 4"). The thinnest margins are these.
+The block is not signed off. ``make signoff`` from a clean checkout gave SIGNOFF PASS for ``lookup_partition`` and
+stopped in the top's ECO, in the detailed routing of its cleaning stage (run 36, record "Top release 3"). Run 35's
+layout of the same RTL, from an earlier build folder, gave SIGNOFF PASS for ``cachalot_eir`` too, with the power and
+IR runs of the shift workload and the project's own checks passing (record "Top register bridge 4"). Its thinnest
+margins are these.
 
 .. list-table::
    :header-rows: 1

@@ -675,3 +675,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 0
      - 30,577
      - 4,709.0
+   * - Top release 3, run 36, partition (empty build folder)
+     - whole sign-off, SIGNOFF PASS
+     - +2.6
+     - 0
+     - +7.4 (func FF), +5.4 (shift FF)
+     - 0
+     - 0
+     - 25,855
+     - 3,813.9
+   * - Top release 3, run 36, top (empty build folder)
+     - ECO cleaning stage, stopped by DRT-1231 in detailed routing
+     - -34.8 before the ECO
+     - -564.7 before the ECO
+     - -3.3 (func FF) before the ECO
+     - 0
+     - 1 marker after the second round
+     - 30,166 (before the ECO)
+     - 4,668.9 (before the ECO)

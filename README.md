@@ -9,23 +9,15 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The current RTL is **signed off** at both levels. With the files of commit 0cc5d78, `signoff run
-signoff/cachalot_eir.toml` on run 35's databases gave **SIGNOFF PASS** for the top (30 checks pass, 4 not
-applicable), and `signoff run signoff/lookup_partition.toml` gave **SIGNOFF PASS** for the partition (29 pass, 5 not
-applicable). The power and IR runs with the shift workload passed at both levels, and all seven own checks passed,
-flat timing included, the scan check on its second run after its date guard had stopped the first (record "Top
-register bridge 4"). Commit 312bdf2 had changed two modules of the top after the earlier sign-off: the register bridge keeps
-a transfer through a core reset that wiped it, and `ENG_CMD` ops 0, 6 and 7 are not refused while the engine is busy.
-The partition contains neither. The top was laid out again with that RTL in runs 32 to 35 (records "Top register
-bridge 2" to "Top register bridge 4"). Run 35 ran from run 34's build folder, whose ECO stages ran in four parts
-with a mend before each, and added the stub stage (`flow/cachalot_eir/eco_stub.tcl`), which takes out of the wires
-the one V1 via that the balance stage had left at a moved flop's old clock pin. The ECO stages have not run from an
-empty build folder with the current flow, so `make signoff` on a clean checkout is not yet shown to give run 35's
-layout.
-
-The layout before that RTL change was signed off by `make signoff CORES=15` at commit cc4eb90 (run 30, record "Top
-release 2"), on a clean checkout with an empty build folder, from 23:39 to 04:38 on 15 cores (4 h 59 min, nothing
-else on the machine): SIGNOFF PASS at both levels, with every own check.
+The current design is **not signed off**. `make signoff CORES=15` on a clean checkout of commit 13329ce with an
+empty build folder (run 36, record "Top release 3") gave **SIGNOFF PASS** for the partition (29 checks pass, 5 not
+applicable, the shift workload's power and IR runs passing), and then stopped in the top's ECO: the detailed routing
+of its cleaning stage failed with DRT-1231 on a pin of a net that the stage had not touched. The top's sign-off and
+the own checks have not run on a layout that a clean build gives, and `signoff/pending` lists that miss. The top of
+the same RTL, laid out in an earlier build folder whose stages ran at earlier commits, passed the sign-off command at
+both levels and every own check (run 35, record "Top register bridge 4"). The table gives that layout's figures for
+the top, and `make` does not rebuild that layout. The hand-off folder was last built and checked from run 35's
+databases.
 
 The top's closure, in short (records "Top closure 4" to "Top closure 10"):
 
@@ -43,19 +35,19 @@ The top's closure, in short (records "Top closure 4" to "Top closure 10"):
   groups 50 um apart left five clock pins at 64.8 ps of slew at TT in run 28.
 
 The table gives each target against the figure of run 35, or of the release run at commit 04c419d (record "Top
-release 1") where it names that run. The partition's sign-off in run 35 gave the same figures as in the release
-run. Figures that rest on the SRAM's typical-only view are estimates.
+release 1") where it names that run. The partition's sign-off in runs 35 and 36 gave the same figures as in the
+release run. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | release run, sign-off bench at both levels |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,855 placed and routed | release run |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run and run 35 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run, runs 35 and 36 |
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable | run 35 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable, on a layout that the current flow does not rebuild; not run in run 36 | run 35 |
 | setup at SS, top | no negative slack | +8.9 ps func (`u_insert_engine/free_valid` to `src_cmd[13]`), shift met | run 35 |
 | hold at SS, TT and FF, top | no negative slack | func +25.6, +15.9 and +7.8 ps; shift +23.6, +13.9 and +0.8 ps | run 35 |
 | clock slew at TT, top | at most 60 ps | 51.8 ps (`u_maint_bus/rsp_data[37]`), 0 of 4,732 clock pins over | run 35 |
@@ -85,7 +77,7 @@ run. Figures that rest on the SRAM's typical-only view are estimates.
 | mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 35, sign-off mutant check |
 
 The project keeps its open items in `signoff/pending`, one row each, and the file is removed while the list is
-empty, as it is now.
+empty. It now holds the top's ECO stage that stopped `make signoff`.
 
 Margins are thin in three places. Shift hold at FF is +0.8 ps in sign-off, on the port path from `scan_in[7]` to
 `u_partition_1/scan_in[3]`. The latest band register, `u_maint_bus/gen_pair[2].data[7]`, is clocked 592.1 ps after
@@ -110,33 +102,11 @@ workloads are `runs/ir_*.png`.
 
 ## Release 1.0
 
-Release 1.0 is commit 9388de0 on main. Its flow, constraints and RTL are those of commit 04c419d, at which
-`make signoff` ran once from an empty build folder, from 00:58 to 05:27 on 15 cores (4 h 29 min, with four cores
-lent to other runs for most of it). Later commits up to the release change documents, run records, the pending list,
-the recorded figures and one crossing entry of the top's sign-off configuration, and nothing that the flow reads.
-
-- Signed off: the partition (`signoff run signoff/lookup_partition.toml`, SIGNOFF PASS with the full-rate
-  workload, and its power and IR drop with the shift workload).
-- Not signed off in the release: the top, with the misses of record "Top release 1". Run 29 signed it off at
-  commit 4279956, after the release (record "Top closure 10"), and run 35 signed off the top of the current RTL
-  (see above).
-- Hand-off: `make handoff` writes the views of both levels into `build/handoff` (see *Cachalot-EIR integration
-  notes*, section Hand-off views). On the release run's databases it built and checked all 26 views and the
-  manifest (record "Top release 1"). On run 29's databases it did the same at commit 3423d4e, and
-  `make flat-timing CHECKS_FROM_HANDOFF=1` timed the block flat from them with the figures of the table (record
-  "Top closure 10"). On run 30's databases it built and checked them again at commit 8aadab2 (record "Top
-  release 2"), and on run 35's at commit effec0c, where the flat timing from them gave the figures of the table
-  (record "Top register bridge 4").
-- Rebuild: `make signoff` from a clean checkout (5 hours on 15 cores in run 30, with the RTL of commit cc4eb90),
-  then `make handoff`. With the current RTL and flow it has not run from an empty build folder; the parts of run 34
-  that ran the ECO stages took about 2 h 45 min between them.
-
-The RTL was frozen at commit f8a0993. Two changes followed, each with a failing case as its reason. Commit 312bdf2
-mends the register bridge across a core reset and the `ENG_CMD` refusal, with the bench's `bridge_reset` run and
-the refusal checks of commit 685733a failing on the RTL before it (record "Top register bridge 1"). Before that,
-commit 663ddc9 gave the issuer's holding registers registered load enables, one copy per 32-bit slice, because run
-13 missed setup by 135 ps on the single enable that spanned the band (record "Top closure 1"). The bench, coverage
-and mutants passed after each change. A clone of main carries no tags, so the commits are named by hash.
+Release 1.0 is commit 9388de0 on main, with the flow, constraints and RTL of commit 04c419d. It signed off the
+partition only, and the top's misses of that run are in record "Top release 1". The current RTL differs from the
+release in two changes made after the RTL freeze at commit f8a0993, each for a failing case: registered load enables for the issuer's holding registers (commit 663ddc9, record "Top closure 1")
+and the register bridge across a core reset with the `ENG_CMD` refusal (commit 312bdf2, record "Top register bridge
+1"). A clone of main carries no tags, so commits are named by hash.
 
 ## Tools
 
@@ -154,14 +124,8 @@ partition flow through global placement with its floorplan and scan check (and t
 database), the timing views of the placed partition with their derated setup and hold values (and the check behind
 them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition and on the
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
-(`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of
-commit 3423d4e ran it in 15 min 37 s on this machine, with an empty HOME, while no other run used the cores; one of
-commit 8aadab2 ran it in 15 min 39 s beside a four-thread hand-off run, one of commit e80b413 in 35 min 24 s at the
-lowest priority beside a twelve-thread detailed routing run, and one of commit 239d744 in 15 min 41 s at the lowest
-priority beside the partition's four-thread stages of a `make signoff` run, one of commit 0264ee4 in 21 min
-52 s at the lowest priority beside the top's twelve-thread ECO routing, one of commit aa24c32 in 16 min 22 s with
-no other run on the machine, and one of commit effec0c in 14 min 52 s at the lowest priority beside a four-thread
-hand-off run.
+(`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit CICOMMIT ran it in CITIME on this machine, with an
+empty HOME, CICONTEXT.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
