@@ -78,6 +78,31 @@ shift repair) and left 8 markers after the second round. That folder's stages be
 runs at earlier commits. Why the databases differ was not looked into. Run 35's signed-off layout is therefore not
 shown to be what a clean build of the current files gives.
 
+Routing again in the same session
+---------------------------------
+
+A scratch copy of the cleaning stage (outside the repository, run on the same ``6_0_eco.odb`` into a scratch output,
+20:49 to 21:22) caught DRT-1231, read the pin's name from the router's output, took out the wire of its net
+(``u_insert_engine/_01387_``) and ran the incremental global routing and the detailed routing again:
+
+::
+
+    [ERROR DRT-1231] Pin u_insert_engine/words\[187\]$_DFFE_PP_/D does not have access point
+    [INFO FLW-0940] pin u_insert_engine/words\[187\]$_DFFE_PP_/D without access point: u_insert_engine/_01387_ routed again
+    [INFO DRT-0199]   Number of violations = 19599.
+
+Up to the error the trial repeated run 36 exactly (the same 2 cells moved, 302 nets, 1,807 violations after
+iteration 0 and the same pin). The second detailed routing in the session started from 19,599 violations after
+iteration 0, so it was routing far more than the one net, and the trial was stopped there. The flow was not changed.
+The next step is to run the stage again in a session of its own, with the failing pins' nets taken out together with
+the rest before its routing starts.
+
+CI
+--
+
+A clean clone of commit a9f3e92 passed ``.ci/run`` in 15 min 41 s, at the lowest priority beside the scratch
+routing run.
+
 Not done
 --------
 
