@@ -94,8 +94,11 @@ A scratch copy of the cleaning stage (outside the repository, run on the same ``
 Up to the error the trial repeated run 36 exactly (the same 2 cells moved, 302 nets, 1,807 violations after
 iteration 0 and the same pin). The second detailed routing in the session started from 19,599 violations after
 iteration 0, so it was routing far more than the one net, and the trial was stopped there. The flow was not changed.
-The next step is to run the stage again in a session of its own, with the failing pins' nets taken out together with
-the rest before its routing starts.
+A second scratch copy ran in a session of its own from 21:23, with ``u_insert_engine/_01387_`` taken out together
+with the stage's 302 nets before routing. It passed the point of the error, and its violations after iterations 0
+to 5 were 1,807, 693, 551, 263, 178 and 157. It was stopped there with the session, so whether it ends clean is not
+known. The next step is a cleaning stage that runs again in a session of its own with the nets of the pins that
+failed taken out as well.
 
 CI
 --
