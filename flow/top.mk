@@ -162,7 +162,7 @@ top-eco-repair-run:
 # a change to a later stage leaves the routed work before it as it is.
 top-eco-clean: top-eco-repair
 	$(TOP_STAMP) $(TOP_BUILD)/eco_clean.stamp -o $(TOP_ECO_RESULTS)/6_0_eco_clean.odb -o $(TOP_ECO_RESULTS)/6_0_eco_extract.spef \
-	  -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp $(addprefix flow/cachalot_eir/,eco_clean.tcl extract.tcl global_route.tcl) -- \
+	  -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_repair.stamp $(addprefix flow/cachalot_eir/,eco_clean.tcl eco_clean.pins extract.tcl global_route.tcl) -- \
 	  $(MAKE) --no-print-directory top-eco-clean-run
 
 top-eco: top-eco-clean
@@ -174,10 +174,27 @@ top-eco: top-eco-clean
 
 # The cleaning stage moves the cells at the routing markers that the repair stage left and routes their nets again
 # (eco_clean.tcl). The result is extracted in a session that never writes it (extract.tcl says why).
+# When detailed routing stops with DRT-1231, the stage runs again in a new session with the failing pins' nets
+# routed from the start as well, at most three times. eco_clean.pins holds the pins found so far.
+TOP_ECO_CLEAN_PINS = $(TOP_ECO_RESULTS)/6_0_eco_clean.pins
+TOP_ECO_CLEAN_LOG = $(TOP_WORK)/logs/asap7/cachalot_eir/$(TOP_ECO_VARIANT)/6_0_eco_clean.log
+
 top-eco-clean-run:
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_CLEAN_REACH=1 \
-	  ECO_DRC_REPORTS="$(TOP_ECO_RESULTS)/6_0_eco_drc_1.rpt $(TOP_ECO_RESULTS)/6_0_eco_drc_2.rpt" ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	rm -f $(TOP_ECO_CLEAN_PINS)
+	for attempt in 1 2 3; do \
+	  pins=$(CURDIR)/flow/cachalot_eir/eco_clean.pins; \
+	  test -f $(TOP_ECO_CLEAN_PINS) && pins="$$pins $(TOP_ECO_CLEAN_PINS)"; \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
+	    ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco.odb ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_CLEAN_REACH=1 \
+	    ECO_DRC_REPORTS="$(TOP_ECO_RESULTS)/6_0_eco_drc_1.rpt $(TOP_ECO_RESULTS)/6_0_eco_drc_2.rpt" ECO_ROUTE_CORES=$(TOP_ROUTE_CORES) \
+	    ECO_CLEAN_PIN_FILES="$$pins" && break; \
+	  test $$attempt -lt 3 || exit 1; \
+	  new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(TOP_ECO_CLEAN_LOG)); \
+	  test -n "$$new" || { echo "cleaning stage: stopped without DRT-1231, see $(TOP_ECO_CLEAN_LOG)"; exit 1; }; \
+	  ! cat $$pins | grep -qxF "$$new" || { echo "cleaning stage: DRT-1231 again on $$new"; exit 1; }; \
+	  echo "$$new" >> $(TOP_ECO_CLEAN_PINS); \
+	  cp $(TOP_ECO_CLEAN_LOG) $(TOP_ECO_CLEAN_LOG:.log=_$$attempt.log); \
+	done
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
 

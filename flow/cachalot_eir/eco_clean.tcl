@@ -123,6 +123,30 @@ if {[dict size $moved]} {
       }
     }
   }
+  # The router can stop with DRT-1231 on a pin of a net that this stage did not touch. Such a net is routed again
+  # from the start, because a second detailed_route in the session that stopped begins from thousands of
+  # violations. The pins come from ECO_CLEAN_PIN_FILES, one name a line as the router writes it.
+  foreach pin_file $::env(ECO_CLEAN_PIN_FILES) {
+    set source [open $pin_file]
+    foreach line [split [read $source] "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string index $name 0] eq "#"} {
+        continue
+      }
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]]]
+      }
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]] eq "NULL" \
+          || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 939 "pin $name of $pin_file is not a connected pin in the database"
+      }
+      dict set changed [[$iterm getNet] getName] [$iterm getNet]
+      utl::info FLW 940 "$name: net [[$iterm getNet] getName] routed again from the start"
+    }
+    close $source
+  }
   set areas {}
   foreach inst [dict values $moved] {
     lassign [dict get $before [$inst getName]] x y
