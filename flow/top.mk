@@ -167,7 +167,7 @@ top-eco-clean: top-eco-repair
 
 top-eco: top-eco-clean
 	$(TOP_STAMP) $(TOP_BUILD)/eco.stamp -o $(TOP_ECO_RESULTS)/6_final.gds -s '$(TOP_ORFS)' $(TOP_BUILD)/eco_clean.stamp \
-	  $(addprefix flow/cachalot_eir/,eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_stub.tcl eco_grid.tcl pdn.tcl upper_grid.tcl final_rc.tcl) -- \
+	  $(addprefix flow/cachalot_eir/,eco_trim.tcl clock_arrival.tcl extract.tcl global_route.tcl eco_vt.tcl threshold_swap.tcl eco_shift_vt.tcl eco_stub.tcl eco_grid.tcl pdn.tcl upper_grid.tcl final_rc.tcl) -- \
 	  $(MAKE) --no-print-directory top-eco-run
 	for file in odb gds spef v def; do cp $(TOP_ECO_RESULTS)/6_final.$$file $(TOP_BUILD)/final.$$file; done
 	$(MAKE) --no-print-directory top-timing TOP_STAGE=final TOP_TIMING_CORNERS="slow fast"
@@ -198,14 +198,24 @@ top-eco-clean-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
 
+# The clock trim mends the clock limits on the cleaned database's extracted wires (eco_trim.tcl), in ps at SS.
+TOP_ECO_TRIM_MARGIN ?= 10
+TOP_ECO_TRIM_PIN_SPREAD ?= 12
+TOP_ECO_TRIM_HOLD_FLOOR ?= 3
+
 top-eco-run:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_trim \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_trim.odb \
+	  ECO_TRIM_INSERTION_LIMIT=595 ECO_TRIM_MARGIN=$(TOP_ECO_TRIM_MARGIN) ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_TRIM_PIN_SPREAD=$(TOP_ECO_TRIM_PIN_SPREAD) ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_trim_extract \
+	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_trim.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_trim.spef
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_trim.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_trim.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_VT_MARGIN=$(TOP_ECO_VT_MARGIN) \
 	  ECO_VT_PIN_MARGIN=$(TOP_ECO_VT_PIN_MARGIN) \
 	  ECO_VT_SLEW_LIMIT=$(TOP_ECO_VT_SLEW_LIMIT) ECO_VT_SLEW_MARGIN=$(TOP_ECO_VT_SLEW_MARGIN) \
 	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_shift_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_vt \
-	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef \
+	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_vt.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_trim.spef \
 	  ECO_SETUP_SLACK=$(TOP_ECO_RESULTS)/6_0_eco_vt.setup ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_shift_vt.odb \
 	  ECO_SHIFT_HOLD_MARGIN=$(TOP_ECO_SHIFT_HOLD_MARGIN) ECO_SHIFT_VT_SETUP=$(TOP_ECO_SHIFT_VT_SETUP)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_stub.tcl RUN_LOG_NAME_STEM=6_0_eco_stub \
