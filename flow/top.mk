@@ -198,7 +198,8 @@ top-eco-clean-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef
 
-# The clock trim mends the clock limits on the cleaned database's extracted wires (eco_trim.tcl), in ps at SS.
+# The clock trim mends the clock limits on the cleaned database's extracted wires (eco_trim.tcl), in ps at SS. The
+# port skew limit is sign-off's, 5% of the core clock's period.
 TOP_ECO_TRIM_MARGIN ?= 10
 TOP_ECO_TRIM_PIN_SPREAD ?= 12
 TOP_ECO_TRIM_HOLD_FLOOR ?= 3
@@ -206,7 +207,7 @@ TOP_ECO_TRIM_HOLD_FLOOR ?= 3
 top-eco-run:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_trim \
 	  ECO_ODB=$(TOP_ECO_RESULTS)/6_0_eco_clean.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_extract.spef ECO_OUT=$(TOP_ECO_RESULTS)/6_0_eco_trim.odb \
-	  ECO_TRIM_INSERTION_LIMIT=595 ECO_TRIM_MARGIN=$(TOP_ECO_TRIM_MARGIN) ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_TRIM_PIN_SPREAD=$(TOP_ECO_TRIM_PIN_SPREAD) ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
+	  ECO_TRIM_INSERTION_LIMIT=595 ECO_TRIM_PORT_SKEW=41.65 ECO_TRIM_MARGIN=$(TOP_ECO_TRIM_MARGIN) ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_TRIM_PIN_SPREAD=$(TOP_ECO_TRIM_PIN_SPREAD) ECO_ROUTE_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/extract.tcl RUN_LOG_NAME_STEM=6_0_eco_trim_extract \
 	  EXTRACT_ODB=$(TOP_ECO_RESULTS)/6_0_eco_trim.odb EXTRACT_SPEF=$(TOP_ECO_RESULTS)/6_0_eco_trim.spef
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/cachalot_eir/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \

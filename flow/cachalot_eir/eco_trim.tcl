@@ -139,9 +139,12 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # LATE SAMPLERS
-# A sampler more than ECO_TRIM_MARGIN after the core clock's mean loses the delay buffers nearest it from its
-# chain, as many as bring it nearest the mean by their cell and wire delays.
+# A sampler more than ECO_TRIM_PORT_SKEW less ECO_TRIM_MARGIN after the core clock's mean loses the fewest delay
+# buffers next to it in its chain that bring it within that, by their cell and wire delays. Each buffer taken out
+# launches the sampler's own paths earlier: on run 37's database its scan output had 23.6 ps of hold at FF, and two
+# buffers there cost about 27 ps.
 set core_mean [mean_clock_arrival clk slow]
+set late [expr {$::env(ECO_TRIM_PORT_SKEW) - $margin}]
 set bypassed {}
 set merged {}
 foreach inst [$block getInsts] {
@@ -150,7 +153,7 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [$inst findITerm CLK]
   set arrival [mean_arrival [list [$inst getName]/CLK] slow]
-  if {$arrival - $core_mean <= $margin} {
+  if {$arrival - $core_mean <= $late} {
     continue
   }
   set chain {}
@@ -164,15 +167,14 @@ foreach inst [$block getInsts] {
     lappend chain $buffer
   }
   set best 0
-  set best_error [expr {abs($arrival - $core_mean)}]
   for {set count 1} {$count <= [llength $chain]} {incr count} {
     # the far buffer's input, plus the last wire to the sampler
     set far [lindex $chain [expr {$count - 1}]]
     set estimate [expr {[mean_arrival [list [$far getName]/A] slow] + $arrival - \
       [mean_arrival [list [[lindex $chain 0] getName]/Y] slow]}]
-    if {abs($estimate - $core_mean) < $best_error} {
+    if {$estimate - $core_mean <= $late} {
       set best $count
-      set best_error [expr {abs($estimate - $core_mean)}]
+      break
     }
   }
   if {$best == 0} {
@@ -181,8 +183,8 @@ foreach inst [$block getInsts] {
   set far [lindex $chain [expr {$best - 1}]]
   dict set merged [$inst getName] [[$far findITerm A] getNet]
   dict set bypassed [$inst getName] [lrange $chain 0 [expr {$best - 1}]]
-  utl::info FLW 997 [format "clock trim: %s at %.1f ps against the mean %.1f ps, %d of %d delay buffers taken out" \
-    [$inst getName]/CLK $arrival $core_mean $best [llength $chain]]
+  utl::info FLW 997 [format "clock trim: %s at %.1f ps against the mean %.1f ps, %d of %d delay buffers taken out, %.1f ps estimated" \
+    [$inst getName]/CLK $arrival $core_mean $best [llength $chain] $estimate]
 }
 set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]
