@@ -8,9 +8,8 @@ Software loads its tables through a 32-bit register port on the west edge. The b
 eight lookup partitions in one row along the south and a band of shared logic across the north (*Cachalot-EIR
 specification*, section Floorplan). Ports and registers are specified in *Cachalot-EIR interface*.
 
-Measured figures in these notes come from run 35 (record "Top register bridge 4"), unless another run is named. Its
-top passed sign-off, but it was laid out in a build folder whose stages ran at earlier commits, and a clean build of
-the current files has not yet reached sign-off (record "Top release 3"). The pin positions come from the release run (record "Top release 1"), and the
+Measured figures in these notes come from run 38 (record "Top release 4"), the ``make signoff`` that signed the
+block off, unless another run is named. The pin positions come from the release run (record "Top release 1"), and the
 scripts that place the pins and draw the floorplan have not changed since.
 
 
@@ -114,7 +113,7 @@ Insertion delay
 
 The neighbours balance their clocks against the block's registers, and the port budgets count from the mean arrival
 at them (see `Port timing`_). The limit is 595 ps from the pin at each corner (*Cachalot-EIR specification*, section
-Insertion budget). The project's clock check and flat timing on run 35's final databases, on the extracted wires,
+Insertion budget). The project's clock check and flat timing on run 38's final databases, on the extracted wires,
 give these arrivals of the rising edge after the clock pin.
 
 .. list-table::
@@ -125,25 +124,25 @@ give these arrivals of the rising edge after the clock pin.
      - SS
      - FF
    * - ``clk`` at the band's 4,637 registers
-     - 483.8 to 592.1 ps
-     - 316.9 to 403.3 ps
+     - 473.8 to 593.8 ps
+     - 309.8 to 402.2 ps
    * - ``clk`` at the partitions' clock pins
-     - 247.1 to 253.0 ps
-     - 170.0 to 180.1 ps
+     - 252.5 to 265.9 ps
+     - 177.1 to 186.3 ps
    * - ``clk`` at each partition's latest register
-     - 527.1 to 533.4 ps
-     - 349.2 to 359.7 ps
+     - 533.2 to 546.0 ps
+     - 356.5 to 365.6 ps
    * - mean of the ``clk`` registers, as sign-off takes it for the port budgets
-     - 545.6 ps
-     - 371.0 ps
+     - 540.2 ps
+     - 366.9 ps
    * - mean of the ``reg_clk`` registers
-     - 458.6 ps
-     - 323.0 ps
+     - 476.6 ps
+     - 340.7 ps
 
-The partitions' registers are timed in the flat netlist of both levels. Partition 3 has the latest clock pin at SS
-(253.0 ps) and partitions 4 and 5 the earliest (247.1 ps). The pins spread over 6.0 ps at SS and 10.1 ps at FF,
-within the 25 ps that the partitions' balance allows. The latest band register is
-``u_maint_bus/gen_pair[2].data[7]``, at 592.1 ps at SS.
+The partitions' registers are timed in the flat netlist of both levels. Partition 4 has the latest clock pin at SS
+(265.9 ps) and partition 5 the earliest (252.5 ps). The pins spread over 13.4 ps at SS and 9.2 ps at FF, within
+the 25 ps that the partitions' balance allows. The latest band register is ``u_maint_bus/gen_credit[3].tail[1]``,
+at 593.8 ps at SS.
 
 Shift clocks
 ------------
@@ -151,7 +150,7 @@ Shift clocks
 Pair j is partitions 2j and 2j+1 with the top logic in their region, and it shifts on ``scan_clk<j>``. The register
 port and both ends of the top's chains shift on ``scan_clk0`` through the register port's own multiplexer. The tester
 keeps the four shift clocks 1.0 ns apart, so that about a quarter of the flops switch at each edge, and each pair must
-arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The project's clock check on run 35's final
+arrive within 0.15 ns of its slot (*Cachalot-EIR specification*, section Clocks and modes). The project's clock check on run 38's final
 database gives these arrivals, each pair's the mean of its two partition clock pins, counted from the edge of
 ``scan_clk0`` at its pin.
 
@@ -167,25 +166,25 @@ database gives these arrivals, each pair's the mean of its two partition clock p
    * - 0
      - 0, 1
      - ``scan_clk0``, 0 ns
-     - 420.5 ps
-     - 297.2 ps
+     - 434.9 ps
+     - 305.6 ps
    * - 1
      - 2, 3
      - ``scan_clk1``, 1 ns
-     - 1429.3 ps
-     - 1309.3 ps
+     - 1430.4 ps
+     - 1309.1 ps
    * - 2
      - 4, 5
      - ``scan_clk2``, 2 ns
-     - 2431.4 ps
-     - 2309.8 ps
+     - 2442.0 ps
+     - 2321.6 ps
    * - 3
      - 6, 7
      - ``scan_clk3``, 3 ns
-     - 3436.7 ps
-     - 3309.4 ps
+     - 3448.2 ps
+     - 3315.7 ps
 
-Pairs 1, 2 and 3 follow the pair before them by 1008.8, 1002.1 and 1005.3 ps at SS and 1012.1, 1000.5 and 999.6 ps
+Pairs 1, 2 and 3 follow the pair before them by 995.5, 1011.6 and 1006.2 ps at SS and 1003.5, 1012.5 and 994.1 ps
 at FF, within the 0.15 ns.
 
 
@@ -259,7 +258,7 @@ The block has 34 scan chains between ``scan_in[i]`` and ``scan_out[i]``. Chains 
 0 to 3 and stay in its pair, and chains 32 and 33 run through the top across all four pair regions. The rules they
 follow are in *Cachalot-EIR specification*, section Test. The partitions' chain lengths are as the release run's scan
 stitching wrote them, and the top's two as run 31's wrote them for the current RTL. The project's scan check shifted
-every chain through on run 35's final netlists.
+every chain through on run 38's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +327,7 @@ the top's M7 straps join each partition's M6 supply straps.
 
 The IR analysis takes the bumps as ideal sources, so the chip's drop above the bumps is not counted in the block's
 limit. The specification's limit is 3% at 1.25 times the power of each workload, and the drops of the two levels
-add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from run 35's
+add (*Cachalot-EIR specification*, section Power). The table gives each level's worst static drop from run 38's
 sign-off at the simulated power, then their sum at 1.25 times that power and the margin to 3%. The SRAM has
 only a typical view, so every figure here is an estimate.
 
@@ -372,7 +371,7 @@ only a typical view, so every figure here is an estimate.
      - 3%
      - margin 2.32 and 2.32 points
 
-The same sign-off puts the whole block at 303.8 mW in the full-rate workload and 100.7 mW in shift at TT, each
+The same sign-off puts the whole block at 303.9 mW in the full-rate workload and 100.8 mW in shift at TT, each
 partition counted with the 36.2 mW (full-rate) and 11.3 mW (shift) of its own run (estimate). The IR maps of both
 workloads at both levels are part of the hand-off.
 
@@ -492,11 +491,10 @@ the build results. It reads the kit's cell libraries and no timing model of eith
 Sign-off
 ========
 
-The block is not signed off. ``make signoff`` from a clean checkout gave SIGNOFF PASS for ``lookup_partition`` and
-stopped in the top's ECO, in the detailed routing of its cleaning stage (run 36, record "Top release 3"). Run 35's
-layout of the same RTL, from an earlier build folder, gave SIGNOFF PASS for ``cachalot_eir`` too, with the power and
-IR runs of the shift workload and the project's own checks passing (record "Top register bridge 4"). Its thinnest
-margins are these.
+The block is signed off. ``make signoff`` gave SIGNOFF PASS for ``lookup_partition`` and ``cachalot_eir``, with the
+power and IR runs of the shift workload and the project's own checks passing (run 38, record "Top release 4"). That
+run went on from the top's ECO cleaning stage in the build folder of run 36, which started empty (record "Top
+release 3"). Its thinnest margins are these.
 
 .. list-table::
    :header-rows: 1
@@ -506,21 +504,21 @@ margins are these.
      - figure
      - check
    * - setup, functional, SS
-     - +8.9 ps, ``u_insert_engine/free_valid`` to ``u_insert_engine/src_cmd[13]``
+     - +9.7 ps, ``u_maint_bus/gen_credit[1].count[2]`` to ``u_maint_bus/mnt_cmd_data[353]``
      - sign-off
    * - hold, FF
-     - +7.8 ps functional, ``u_maint_bus/rsp_data[58]`` to the scan input of ``rsp_data[99]``; +0.8 ps shift,
-       ``scan_in[7]`` to ``u_partition_1/scan_in[3]``
+     - +6.3 ps functional, ``u_maint_bus/gen_pair[2].data[32]`` to the scan input of ``gen_pair[2].data[117]``;
+       +3.9 ps shift, ``req_data[381]`` to ``u_partition_6/req_data[33]``
      - sign-off
    * - flat timing of the whole block
-     - functional setup +8.9 ps at SS and hold +6.3 ps at FF, shift hold +4.3 ps at FF, between registers
+     - functional setup +8.5 ps at SS and hold +5.0 ps at FF, shift hold +3.0 ps at FF, between registers
      - own flat timing
    * - insertion delay, at most 595 ps
-     - band registers up to 592.1 ps at SS
+     - band registers up to 593.8 ps at SS
      - own clock check
    * - clock slew at TT, at most 60 ps
-     - 51.8 ps
+     - 42.1 ps
      - sign-off
 
 The integrator should balance against the insertion figures above, which include the late band registers, and
-should expect the partition pins' spread of about 6 ps at SS and 10 ps at FF.
+should expect the partition pins' spread of about 13 ps at SS and 9 ps at FF.

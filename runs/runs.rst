@@ -693,3 +693,21 @@ that reached global or detailed routing. Area is the standard-cell area without 
      - 1 marker after the second round
      - 30,166 (before the ECO)
      - 4,668.9 (before the ECO)
+   * - Top release 4, run 37, top (run 36's folder, cleaning stage mended)
+     - sign-off: SIGNOFF FAIL on port skew at SS (44.7 ps, limit 41.65); own clock checks fail on insertion (599.4 ps) and partition pins (29.8 ps)
+     - +9.8
+     - 0
+     - +6.3 (func FF), +4.0 (shift FF)
+     - 0
+     - 0 router markers, DRC pass
+     - 30,675
+     - 4,709.8
+   * - Top release 4, run 38, top (run 36's folder, clock trim)
+     - sign-off: SIGNOFF PASS at both levels, every own check passes
+     - +9.7
+     - 0
+     - +6.3 (func FF), +3.9 (shift FF)
+     - 0
+     - 0 router markers, DRC pass
+     - 30,674
+     - 4,709.7

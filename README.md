@@ -9,17 +9,14 @@ register port. The kit is ASAP7, with 32 SRAMs, full scan in 34 chains and stagg
 
 ![routed block: eight partitions under the band of top logic](runs/cachalot_eir.png)
 
-The current design is **not signed off**. `make signoff CORES=15` on a clean checkout of commit 13329ce with an
-empty build folder (run 36, record "Top release 3") gave **SIGNOFF PASS** for the partition (29 checks pass, 5 not
-applicable, the shift workload's power and IR runs passing), and then stopped in the top's ECO: the detailed routing
-of its cleaning stage failed with DRT-1231 on a pin of a net that the stage had not touched. The top's sign-off and
-the own checks have not run on a layout that a clean build gives, and `signoff/pending` lists that miss. The top of
-the same RTL, laid out in an earlier build folder whose stages ran at earlier commits, passed the sign-off command at
-both levels and every own check (run 35, record "Top register bridge 4"). The table gives that layout's figures for
-the top, and `make` does not rebuild that layout. The hand-off folder was last built and checked from run 35's
-databases.
+The current design is **signed off**. `make signoff CORES=15` gave **SIGNOFF PASS** at both levels, the shift
+workload's power and IR runs passing at both, and every own check passing (run 38 at commit 13972b2, record "Top
+release 4"). That run went on in the build folder of a `make signoff` that started empty at commit 13329ce (run 36,
+record "Top release 3") and stopped in the top's ECO. Every stage before the top's ECO cleaning stage is run 36's,
+and their stamps show that their inputs are the same at commit 13972b2. The table gives run 38's figures, and the
+hand-off folder is built from its databases.
 
-The top's closure, in short (records "Top closure 4" to "Top closure 10"):
+The top's closure, in short (records "Top closure 4" to "Top closure 10" and "Top release 4"):
 
 - The bus stage registers of pairs 0 and 3 are fenced beside their partitions, which removed the release run's setup
   miss at its cause.
@@ -33,9 +30,14 @@ The top's closure, in short (records "Top closure 4" to "Top closure 10"):
   every wire again and drops the router's patch shapes.
 - Far clock sinks of a tree net get one leaf buffer per group of at most 20 um. One buffer at the centre of two
   groups 50 um apart left five clock pins at 64.8 ps of slew at TT in run 28.
+- The cleaning stage routes again, from the start, the nets of pins that the router found without an access point
+  (DRT-1231), in a session of its own. Routing again in the session that stopped began from 19,599 violations.
+- A clock trim on the cleaned database's extracted wires mends what the balance stage could not see, because it times
+  its new buffers before they have wires: a faster clock multiplexer for the latest pair, slower drop buffers for
+  early partition pins, and a shorter delay chain for a late sampler.
 
-The table gives each target against the figure of run 35, or of the release run at commit 04c419d (record "Top
-release 1") where it names that run. The partition's sign-off in runs 35 and 36 gave the same figures as in the
+The table gives each target against the figure of run 38, or of the release run at commit 04c419d (record "Top
+release 1") where it names that run. The partition's sign-off in runs 35 to 38 gave the same figures as in the
 release run. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | specification | measured | run |
@@ -43,29 +45,29 @@ release run. Figures that rest on the SRAM's typical-only view are estimates.
 | lookup rate per pipe | at least 1190.48 Mpps | 1191.10 Mpps (`FIGURE pipe_mpps`) | release run, sign-off bench at both levels |
 | lookup latency | at most 10 cycles | 4 cycles | testbench, every lookup checked |
 | partition cells | about 22,000 (`PROFILE_DEPTH` 40 to 64) | 22,391 synthesized at depth 64, 25,855 placed and routed | release run |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run, runs 35 and 36 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks pass, 5 not applicable | release run, runs 35 to 38 |
 | setup, partition | no negative slack | +2.6 ps func at SS, +953 ps shift at SS | release run |
 | hold, partition | no negative slack | +7.4 ps func and +5.4 ps shift at FF | release run |
 | partition clock | slew at most 60 ps, port skew at most 41.65 ps | 40.9 ps at TT, 30.0 ps at SS | release run |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable, on a layout that the current flow does not rebuild; not run in run 36 | run 35 |
-| setup at SS, top | no negative slack | +8.9 ps func (`u_insert_engine/free_valid` to `src_cmd[13]`), shift met | run 35 |
-| hold at SS, TT and FF, top | no negative slack | func +25.6, +15.9 and +7.8 ps; shift +23.6, +13.9 and +0.8 ps | run 35 |
-| clock slew at TT, top | at most 60 ps | 51.8 ps (`u_maint_bus/rsp_data[37]`), 0 of 4,732 clock pins over | run 35 |
-| port skew at the request samplers | at most 41.65 ps | 7.0 ps at SS, 17.7 ps at TT, 26.3 ps at FF | run 35 |
-| data slew, top | at most 320 ps | met at every corner (worst 308.1 ps at SS) | run 35 |
-| functional insertion delay, whole block | at most 595 ps at each corner | band registers 483.8 to 592.1 ps at SS; latest partition register 533.4 ps at SS | run 35, own clock check and flat timing |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks pass, 4 not applicable | run 38 |
+| setup at SS, top | no negative slack | +9.7 ps func (`u_maint_bus/gen_credit[1].count[2]` to `mnt_cmd_data[353]`), shift met | run 38 |
+| hold at SS, TT and FF, top | no negative slack | func +27.2, +16.3 and +6.3 ps; shift +25.2, +14.3 and +3.9 ps | run 38 |
+| clock slew at TT, top | at most 60 ps | 42.1 ps (`u_maint_bus/gen_pair[2].drop[1]`), 0 of 4,732 clock pins over | run 38 |
+| port skew at the request samplers | at most 41.65 ps | 23.9 ps at SS, 21.2 ps at TT, 25.3 ps at FF | run 38 |
+| data slew, top | at most 320 ps | met at every corner (worst 303.0 ps at SS) | run 38 |
+| functional insertion delay, whole block | at most 595 ps at each corner | band registers 473.8 to 593.8 ps at SS; latest partition register 546.0 ps at SS | run 38, own clock check and flat timing |
 | partition insertion delay | at most 290 ps | 223.0 to 281.1 ps at SS, 141.7 to 179.4 ps at FF | release run, own clock check |
-| partition clock pins | within 25 ps at SS and FF | 6.0 ps at SS (247.1 to 253.0 ps), 10.1 ps at FF | run 35, own clock check |
-| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 1008.8, 1002.1 and 1005.3 ps at SS; 1012.1, 1000.5 and 999.6 ps at FF | run 35, own clock check |
-| flat timing of the hierarchy | no negative slack between registers | func setup +8.9 ps at SS, func hold +6.3 ps at FF; shift hold +4.3 ps at FF, shift setup met; port paths as a note (shift hold +4.2 ps at FF) | run 35, own flat timing |
-| top cells and area | | 30,577 cells, 4,709.0 um2 of cells, 77.8% of the core with the partitions | run 35 |
-| SLVT share | at most 25% of cells | 21.9% (partition), 20.8% (top) | run 35, own cell check |
-| hold buffers | under 10% of cell area | 5.58% (partition), 4.92% (top) | run 35, own cell check |
-| static IR drop, top | 1.8% at simulated power | full-rate 1.42% VDD and 1.50% VSS, shift 0.44% and 0.47% (estimate) | run 35 |
-| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.14% VDD and 2.25% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 35, both levels |
-| power | | 303.8 mW full-rate and 100.7 mW shift at TT (estimate) | run 35 |
-| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 35 |
-| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,358 and 2,356 (top, 0.08%) with 8 lockup latches and a head latch each; every chain of the final netlists shifts through in the own scan check | release run; run 31's placement; run 35 |
+| partition clock pins | within 25 ps at SS and FF | 13.4 ps at SS (252.5 to 265.9 ps), 9.2 ps at FF | run 38, own clock check |
+| shift clock offsets of the pairs | 1.0 ns +/- 0.15 ns | 995.5, 1011.6 and 1006.2 ps at SS; 1003.5, 1012.5 and 994.1 ps at FF | run 38, own clock check |
+| flat timing of the hierarchy | no negative slack between registers | func setup +8.5 ps at SS, func hold +5.0 ps at FF; shift hold +3.0 ps at FF, shift setup met; port paths as a note (shift hold +2.2 ps at FF) | run 38, own flat timing |
+| top cells and area | | 30,674 cells, 4,709.7 um2 of cells, 77.8% of the core with the partitions | run 38 |
+| SLVT share | at most 25% of cells | 21.9% (partition), 21.4% (top) | run 38, own cell check |
+| hold buffers | under 10% of cell area | 5.58% (partition), 5.19% (top) | run 38, own cell check |
+| static IR drop, top | 1.8% at simulated power | full-rate 1.42% VDD and 1.50% VSS, shift 0.44% and 0.47% (estimate) | run 38 |
+| static IR drop, whole block | 3% at 1.25 times each workload's power | full-rate 2.14% VDD and 2.25% VSS, shift 0.68% and 0.68% (estimate, see *Cachalot-EIR integration notes*, section Power) | run 38, both levels |
+| power | | 303.9 mW full-rate and 100.8 mW shift at TT (estimate) | run 38 |
+| DRC, LVS, routing, top | clean | 0 DRC markers beyond a stock block's, 0 router markers, 0 open nets, 0 wires missing from the GDS | run 38 |
+| scan chains | 34, within 5% at each level | 1,191 and 3 x 1,190 (partition, 0.08%), 2,358 and 2,356 (top, 0.08%) with 8 lockup latches and a head latch each; every chain of the final netlists shifts through in the own scan check | release run; run 31's placement; run 38 |
 | BIST on the final netlist | passes | passes on the top's netlist with eight routed partition netlists, with and without an injected SRAM fault | release run, own BIST check |
 | four-state reset | no unknown control output | none at either level | release run, own reset check |
 | floorplan rules | channels at most 12 um and the other rules | 60 rules pass at the top, channels 11.93 um | release run, own floorplan check |
@@ -73,16 +75,17 @@ release run. Figures that rest on the SRAM's typical-only view are estimates.
 | outline | partition at most 18,330 um2, block at most 200,000 um2 | 111.24 x 164.70 um (18,321 um2), 993.6 x 198.72 um (197,448 um2) | release run |
 | static IR drop, partition | 0.6% at simulated power | full-rate 0.29% VDD and 0.30% VSS, shift 0.10% and 0.07% (estimate) | release run and run 35 |
 | DRC, LVS, routing, partition | clean | 0 violations on 41 of 204 windows, LVS and routing pass | release run |
-| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.2% (top) | run 35, sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 35, sign-off mutant check |
+| line and branch coverage | at least 90% | 100% and 100% (partition), 99.2% and 98.2% (top) | run 38, sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, top 93.3% and 90% | run 38, sign-off mutant check |
 
 The project keeps its open items in `signoff/pending`, one row each, and the file is removed while the list is
-empty. It now holds the top's ECO stage that stopped `make signoff`.
+empty. It is empty now, so there is no such file.
 
-Margins are thin in three places. Shift hold at FF is +0.8 ps in sign-off, on the port path from `scan_in[7]` to
-`u_partition_1/scan_in[3]`. The latest band register, `u_maint_bus/gen_pair[2].data[7]`, is clocked 592.1 ps after
-the pin at SS, 2.9 ps inside the 595 ps insertion limit. Functional setup at SS is +8.9 ps, on
-`u_insert_engine/free_valid` to `src_cmd[13]`.
+Margins are thin in three places. The latest band register, `u_maint_bus/gen_credit[3].tail[1]`, is clocked 593.8
+ps after the pin at SS, 1.2 ps inside the 595 ps insertion limit. The clock trim speeds only the clock path of the
+register that was latest before it, and does not look again. Shift hold at FF is +3.9 ps in sign-off, on the port
+path from `req_data[381]` to `u_partition_6/req_data[33]`, and +2.2 ps on port paths in flat timing. Functional
+setup at SS is +9.7 ps, on `u_maint_bus/gen_credit[1].count[2]` to `mnt_cmd_data[353]`.
 
 Four mutants survive in the top's draw. Holding BIST's `running` in its last state (mutant 3 in the draw of the current RTL, 2 in run 29's) is equivalent at the
 ports, which a k-induction proof of `bist_controller` alone showed. Mutant 20 sets data bit 43 of a command that
