@@ -127,8 +127,8 @@ partition flow through global placement with its floorplan and scan check (and t
 database), the timing views of the placed partition with their derated setup and hold values (and the check behind
 them stopping on a view with one value raised by 1 ps), and `signoff run --early` on the placed partition and on the
 synthesized top. The top is synthesized there against views of the placed partition, and its own floorplan check
-(`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit a9f3e92 ran it in 15 min 41 s on this machine, with an
-empty HOME, at the lowest priority beside a twelve-thread detailed routing run.
+(`make top-check`) needs a placed top, so it runs outside CI. CI calls `make ci` from `.ci/run`; a clean clone of commit 8cf91a9 ran it in 13 min 11 s on this machine, with an
+empty HOME, on an otherwise idle machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (each with its ECO stages), runs
 `signoff run` on each level with the full-rate workload and its power and IR drop with the shift workload, then the
